@@ -534,7 +534,7 @@ with no bytes are sent too.
      - Prefix length that the bank was counted at
 
 The harmonic sum is the sum over the sixteen host registers *M* of
-2^(16 - *M*), a value from 16 to 1,048,576.
+2^(16 - *M*), a value from 32 to 1,048,576.
 
 Rank partition ports
 --------------------
