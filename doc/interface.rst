@@ -210,8 +210,10 @@ first and slot ``LIST_DEPTH`` - 1 last. Slot *i* carries the candidate of rank
 *i* in descending byte excess, or a clear when fewer than *i* + 1 candidates
 were kept. After the macro clear that follows a core reset, the block sends
 ``LIST_DEPTH`` clear commands, slots 0 to ``LIST_DEPTH`` - 1, before any other
-command. A core reset withdraws a command that is pending at the pin:
-``cmd_valid`` is low from the first reset cycle.
+command. A core reset withdraws a command that is pending at the pin: ``cmd_valid``
+is low from the third rising edge after ``rst_n`` falls, and stays low until
+the clear commands start. A command accepted at the first two of those edges
+is taken and written to the table, which the reset then clears.
 
 Register ring
 -------------
@@ -235,10 +237,12 @@ a frame shorter than seven bytes is discarded by the node that would take it.
      - Byte 1 of the request
    * - 2 to 5
      - Write data, least significant byte first (ignored for a read)
-     - Register value after the access, least significant byte first
+     - For a read, the register value before any clear that the read
+       causes; for a write, the value stored. Least significant byte first.
    * - 6
      - 0
-     - Status: [0] core in reset, [1] unknown address or read-only register
+     - Status: [0] a core status register (0x10 or 0x11) was accessed while
+       the core was in reset, [1] unknown address or read-only register
        written, [7:2] 0
 
 A node takes a request whose hop count is 0. Every other request leaves the
