@@ -1,0 +1,89 @@
+# Top level
+include = "signoff/cbd_top.limits.toml"
+design = "designs/cbd_top.json"
+
+[files]
+synth = "build/cbd_top/synth.v"
+odb = "build/cbd_top/final.odb"
+gds = "build/cbd_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cbd_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cbd_top.shift.sdc"]
+
+# Hardened partitions
+[[macro]]
+name = "cbd_counter"
+lef = "build/cbd_counter/final.lef"
+gds = "build/cbd_counter/final.gds"
+lib = { slow = "build/cbd_counter/final_SS.lib", typical = "build/cbd_counter/final_TT.lib", fast = "build/cbd_counter/final_FF.lib" }
+
+[[macro]]
+name = "cbd_rank"
+lef = "build/cbd_rank/final.lef"
+gds = "build/cbd_rank/final.gds"
+lib = { slow = "build/cbd_rank/final_SS.lib", typical = "build/cbd_rank/final_TT.lib", fast = "build/cbd_rank/final_FF.lib" }
+
+# Memories inside the partitions
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, taken by the two-flop synchronizer in u_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "ring reset pin, taken by the two-flop synchronizer in u_ring_reset"
+
+# Ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["*transfer_acknowledge", "*config*changed", "*ring_down", "*status_request"]
+to = ["u_config.u_sync_*", "u_timer.u_sync_*"]
+reason = "handshake and state bits of the ring domain, each through its own cbd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*snapshot_*"]
+to = ["u_config.pending_*"]
+reason = "the ring holds its snapshot while its acknowledge is high, and the core loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*status_select", "*status_clear"]
+to = ["u_timer.select_held", "u_timer.clear_held"]
+reason = "the register choice is held beside the status request, and the core loads it on the synchronized request"
+
+# Core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["*transfer_request", "*core_down", "*status_acknowledge"]
+to = ["u_ring_config.u_sync_*", "u_ring_status.u_sync_*"]
+reason = "handshake and state bits of the core domain, each through its own cbd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*status_value"]
+to = ["u_ring_status.result"]
+reason = "the core holds the status value while its acknowledge is high, and the ring loads it on the synchronized acknowledge"
