@@ -51,10 +51,12 @@
       "rtl/cbd_regfile_128x64.v",
       "tb/models/fakeregfile_128x64.v",
       "tb/models/fakeram7_256x32.v",
+      "model/cbd_model_pkg.sv",
       "tb/cbd_tb.sv"
     ],
     "inc": [
-      "rtl"
+      "rtl",
+      "tb"
     ],
     "data": [],
     "instance": "dut.u_rank",

@@ -63,10 +63,12 @@
     "files": [
       "tb/models/fakeregfile_128x64.v",
       "tb/models/fakeram7_256x32.v",
+      "model/cbd_model_pkg.sv",
       "tb/cbd_tb.sv"
     ],
     "inc": [
-      "rtl"
+      "rtl",
+      "tb"
     ],
     "data": [],
     "plusargs": [
