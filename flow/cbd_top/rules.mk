@@ -1,0 +1,32 @@
+# Top level rules, on the stock stages of the root Makefile
+
+.PHONY: cbd_top check-place-cbd_top
+
+cbd_top: timing-cbd_top image-cbd_top check-place-cbd_top
+
+# Partition views
+# The top is built against whatever views are there, and makes them only when
+# they are missing.
+COUNTER_VIEWS ?= $(CURDIR)/build/cbd_counter/abstract
+RANK_VIEWS ?= $(CURDIR)/build/cbd_rank/abstract
+top_views = $(COUNTER_VIEWS)/cbd_counter.lef $(RANK_VIEWS)/cbd_rank.lef
+
+synth-cbd_top: $(top_views)
+
+$(COUNTER_VIEWS)/cbd_counter.lef:
+	$(MAKE) --no-print-directory abstract-cbd_counter
+
+$(RANK_VIEWS)/cbd_rank.lef:
+	$(MAKE) --no-print-directory abstract-cbd_rank
+
+# Placement gate, supplies of every partition instance included
+check-place-cbd_top:
+	$(call orfs,cbd_top) run RUN_SCRIPT=$(FLOW_LIB)/check_place.tcl RUN_LOG_NAME_STEM=check_place
+
+# Picture of the placed top, partitions drawn from their abstracts
+image-cbd_top: place-cbd_top
+	echo 'read_db build/cbd_top/results/3_place.odb; write_def build/cbd_top/results/3_place.def' | \
+	  openroad -no_splash -exit >/dev/null
+	LEF_FILES="$(lefs) $(top_views)" DEF_FILE=build/cbd_top/results/3_place.def \
+	  PNG_FILE=build/cbd_top/placed.png PNG_WIDTH=1600 PNG_HEIGHT=820 \
+	  klayout -zz -r $(FLOW_LIB)/layout_image.py

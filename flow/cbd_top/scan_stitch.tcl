@@ -1,0 +1,160 @@
+# Top scan chains by location after global placement
+set block [ord::get_db_block]
+set band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set buffer $::env(SCAN_BUFFER)
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
+
+# The clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    set name [[$driver getMaster] getName]
+    set net [[$driver findITerm [expr {[string match ICG* $name] ? "CLK" : "A"}]] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# The net on an output pin, made if the pin is open
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName].$pin]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Flops in columns from east to west (or back), alternately up and down
+proc serpentine {flops band westward} {
+  set columns {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    dict lappend columns [expr {$x / $band}] [list $inst $y]
+  }
+  set order [lsort -integer [dict keys $columns]]
+  if {$westward} {
+    set order [lreverse $order]
+  }
+  set result {}
+  set upward 1
+  foreach column $order {
+    set line [lsort -integer -index 1 [dict get $columns $column]]
+    if {!$upward} {
+      set line [lreverse $line]
+    }
+    foreach entry $line {
+      lappend result [lindex $entry 0]
+    }
+    set upward [expr {!$upward}]
+  }
+  return $result
+}
+
+# The scan pins sit on the south edge of the east region, so a chain runs west
+# through the north half of its flops and back east through the south half.
+proc loop_order {flops band} {
+  set flops [lsort -integer -index 2 $flops]
+  set half [expr {[llength $flops] / 2}]
+  return [concat \
+    [serpentine [lrange $flops $half end] $band 1] \
+    [serpentine [lrange $flops 0 [expr {$half - 1}]] $band 0]]
+}
+
+# Scan flops by clock and position
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    if {[clock_port [$inst findITerm CLK]] eq "ring_clk"} {
+      lappend ring_flops [list $inst $x $y]
+    } else {
+      lappend core_flops [list $inst $x $y]
+    }
+  }
+}
+
+# Chains
+# The core flops are cut by x into chains 20 (west) and 21 (east), and the
+# ring flops form chain 22, so that no chain mixes the clocks.
+set core_flops [lsort -integer -index 1 $core_flops]
+set half [expr {[llength $core_flops] / 2}]
+set chains [dict create \
+  20 [loop_order [lrange $core_flops 0 [expr {$half - 1}]] $band] \
+  21 [loop_order [lrange $core_flops $half end] $band] \
+  22 [loop_order $ring_flops $band]]
+
+dict for {index chain} $chains {
+  # A synchronizer's first stage may go metastable in functional mode, so it
+  # never drives the scan output directly.
+  set last [llength $chain]
+  while {[regexp {\.stage1\y} [[lindex $chain [incr last -1]] getName]]} {}
+  set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+
+  # Scan input
+  # A port buffer, if the flow put one there, stays at the head of the chain.
+  set head [[$block findBTerm scan_in\[$index\]] getNet]
+  foreach iterm [$head getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set head [output_net [$iterm getInst] Y]
+    }
+  }
+  [[lindex $chain 0] findITerm SI] connect $head
+
+  # Flop to flop
+  for {set k 1} {$k < [llength $chain]} {incr k} {
+    set previous [lindex $chain [expr {$k - 1}]]
+    [[lindex $chain $k] findITerm SI] connect [output_net $previous QN]
+  }
+
+  # Scan output
+  # The RTL ties scan_out low. The port buffer that the flow put there is moved
+  # onto the last flop, or a buffer is made if the port hangs on a tie cell.
+  set tail [lindex $chain end]
+  set port [[$block findBTerm scan_out\[$index\]] getNet]
+  set driver [driver_of $port]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    [$driver findITerm A] disconnect
+  } else {
+    [output_iterm $driver] disconnect
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] scan_out_buffer$index]
+    [$driver findITerm Y] connect $port
+  }
+  [$driver findITerm A] connect [output_net $tail QN]
+  lassign [$tail getLocation] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+
+  puts "Scan chain $index: [llength $chain] flops"
+}
+
+# Tie cells left without a load
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[output_iterm $inst] getNet]
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
