@@ -1,9 +1,11 @@
 // Counter partition
 // Every valid descriptor adds its bytes to one bucket of the active bank and raises
-// one HyperLogLog register of the same bucket. C0 to C2 register, mask and hash it,
-// C3 reads its bank, and C4 writes the update back in one cycle, with a forward path
-// for hits one cycle apart. At win_end the banks swap, and the closed bank is read out
-// and cleared over the sweep link once its last descriptor has written.
+// one HyperLogLog register of the same bucket. All inputs but sweep_ready are
+// registered at the pins first, so the partition runs one cycle behind its ports.
+// C0 to C2 then register, mask and hash the descriptor, C3 reads its bank, and C4
+// writes the update back in one cycle, with a forward path for hits one cycle apart.
+// At win_end the banks swap, and the closed bank is read out and cleared over the
+// sweep link once its last descriptor has written.
 module cbd_counter (
     input  wire        core_clk,
     input  wire        rst,
@@ -19,12 +21,21 @@ module cbd_counter (
     input  wire        sweep_ready,
     output wire [47:0] sweep_data,
     output wire        sweep_last,
-    output wire        status_busy,
+    output reg         status_busy,
     input  wire        scan_en,
     input  wire        test_mode,
     input  wire [3:0]  scan_in,
     output wire [3:0]  scan_out
 );
+
+    reg         local_reset;
+    reg         pin_valid;
+    reg  [31:0] pin_dest;
+    reg  [15:0] pin_length;
+    reg  [5:0]  pin_prefix_len;
+    reg  [7:0]  pin_seed;
+    reg         pin_cfg_valid;
+    reg         pin_win_end;
 
     reg         active_bank;
     reg         clearing;
@@ -43,7 +54,8 @@ module cbd_counter (
     wire [5:0]  idle_prefix_length;
     wire        idle_bank_pending;
     wire        sweep_hold;
-    wire        sweep_busy;
+    wire        clearing_next;
+    wire        sweep_busy_next;
     wire        sweep_issue;
     wire [7:0]  sweep_bucket;
 
@@ -71,42 +83,79 @@ module cbd_counter (
     // Chains are stitched by the flow
     assign scan_out = 4'b0000;
 
+    // Pin registers
+    // The reset is registered here as well and drives everything below, so the
+    // rst pin sees a single flop instead of every clock gate and reset mux.
+    always @(posedge core_clk) begin
+        local_reset <= rst;
+    end
+
+    always @(posedge core_clk) begin
+        if (local_reset) begin
+            pin_valid <= 1'b0;
+            pin_cfg_valid <= 1'b0;
+            pin_win_end <= 1'b0;
+        end else begin
+            pin_valid <= in_valid;
+            pin_cfg_valid <= cfg_valid;
+            pin_win_end <= win_end;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        pin_dest <= in_dest;
+        pin_length <= in_length;
+        pin_prefix_len <= cfg_prefix_len;
+        pin_seed <= cfg_seed;
+    end
+
     // Active bank
     always @(posedge core_clk) begin
-        if (rst) begin
+        if (local_reset) begin
             active_bank <= 1'b0;
-        end else if (win_end) begin
+        end else if (pin_win_end) begin
             active_bank <= ~active_bank;
         end
     end
 
     // Init clear, one word of every macro per cycle
+    assign clearing_next = local_reset | (clearing & (clear_address != 7'd127));
+
     always @(posedge core_clk) begin
-        if (rst) begin
-            clearing <= 1'b1;
+        clearing <= clearing_next;
+    end
+
+    always @(posedge core_clk) begin
+        if (local_reset) begin
             clear_address <= 7'd0;
         end else if (clearing) begin
-            clearing <= (clear_address != 7'd127);
             clear_address <= clear_address + 7'd1;
         end
     end
 
-    assign count_enable = cfg_valid & ~clearing;
-    assign status_busy = clearing | sweep_busy;
+    assign count_enable = pin_cfg_valid & ~clearing;
+
+    // Status register
+    // It is formed from the next states, and win_end comes straight from the pin,
+    // so that the flag still rises in the cycle after win_end and falls right
+    // after the last beat is accepted.
+    always @(posedge core_clk) begin
+        status_busy <= clearing_next | sweep_busy_next | win_end;
+    end
 
     // C0 to C2
     cbd_counter_front u_front (
         .clk                (core_clk),
-        .rst                (rst),
+        .rst                (local_reset),
         .scan_en            (scan_en),
         .count_enable       (count_enable),
-        .in_valid           (in_valid),
-        .in_dest            (in_dest),
-        .in_length          (in_length),
-        .cfg_valid          (cfg_valid),
-        .cfg_prefix_len     (cfg_prefix_len),
-        .cfg_seed           (cfg_seed),
-        .win_end            (win_end),
+        .in_valid           (pin_valid),
+        .in_dest            (pin_dest),
+        .in_length          (pin_length),
+        .cfg_valid          (pin_cfg_valid),
+        .cfg_prefix_len     (pin_prefix_len),
+        .cfg_seed           (pin_seed),
+        .win_end            (pin_win_end),
         .active_bank        (active_bank),
         .idle_prefix_length (idle_prefix_length),
         .idle_bank_pending  (idle_bank_pending),
@@ -123,13 +172,13 @@ module cbd_counter (
     cbd_clock_gate u_c3_gate (
         .clk       (core_clk),
         .enable    (c2_valid),
-        .rst       (rst),
+        .rst       (local_reset),
         .test_en   (scan_en),
         .gated_clk (c3_clk)
     );
 
     always @(posedge core_clk) begin
-        if (rst) begin
+        if (local_reset) begin
             c3_valid <= 1'b0;
         end else begin
             c3_valid <= c2_valid;
@@ -153,7 +202,7 @@ module cbd_counter (
     // Banks
     cbd_counter_bank u_bank0 (
         .clk             (core_clk),
-        .rst             (rst),
+        .rst             (local_reset),
         .scan_en         (scan_en),
         .test_hold       (test_hold),
         .load            (c2_valid & ~c2_bank),
@@ -176,7 +225,7 @@ module cbd_counter (
 
     cbd_counter_bank u_bank1 (
         .clk             (core_clk),
-        .rst             (rst),
+        .rst             (local_reset),
         .scan_en         (scan_en),
         .test_hold       (test_hold),
         .load            (c2_valid & c2_bank),
@@ -202,9 +251,9 @@ module cbd_counter (
 
     cbd_counter_sweep u_sweep (
         .clk           (core_clk),
-        .rst           (rst),
+        .rst           (local_reset),
         .scan_en       (scan_en),
-        .win_end       (win_end),
+        .win_end       (pin_win_end),
         .hold          (sweep_hold),
         .prefix_length (idle_prefix_length),
         .byte_lower    (active_bank ? bank0_byte_lower : bank1_byte_lower),
@@ -213,7 +262,7 @@ module cbd_counter (
         .host_upper    (active_bank ? bank0_host_upper : bank1_host_upper),
         .issue         (sweep_issue),
         .issue_bucket  (sweep_bucket),
-        .busy          (sweep_busy),
+        .busy_next     (sweep_busy_next),
         .sweep_valid   (sweep_valid),
         .sweep_ready   (sweep_ready),
         .sweep_data    (sweep_data),

@@ -2,9 +2,10 @@
 // Each issue reads one bucket from both arrays of the idle bank and clears it in the
 // same edge. The data is registered, its host registers are tallied by value, and the
 // harmonic sum is formed on the way into a three-slot buffer. A slot is reserved at
-// issue, so the pipeline never stalls and sweep_ready only reaches the buffer and the
-// output register. Three slots cover the round trip from a pop to the arrival of the
-// bucket it frees, which keeps one beat per cycle while sweep_ready stays high.
+// issue, so the pipeline never stalls. Three slots cover the round trip from a pop to
+// the arrival of the bucket it frees, which keeps one beat per cycle while sweep_ready
+// stays high. The beats leave through an output register and a skid register, and
+// sweep_ready steers only those two, so the buffer sees a ready that is a flop.
 module cbd_counter_sweep (
     input  wire        clk,
     input  wire        rst,
@@ -18,7 +19,7 @@ module cbd_counter_sweep (
     input  wire [63:0] host_upper,
     output wire        issue,
     output wire [7:0]  issue_bucket,
-    output reg         busy,
+    output wire        busy_next,
     output reg         sweep_valid,
     input  wire        sweep_ready,
     output reg  [47:0] sweep_data,
@@ -50,6 +51,11 @@ module cbd_counter_sweep (
     reg  [1:0]  read_pointer;
     reg  [1:0]  stored;
     reg         beat;
+    reg         busy;
+
+    reg         skid_valid;
+    reg         skid_last;
+    reg  [47:0] skid_data;
 
     wire [2:0]  reserved;
     wire [63:0] byte_word;
@@ -59,15 +65,19 @@ module cbd_counter_sweep (
     wire [90:0] push_entry;
     wire [90:0] head;
     wire        has_entry;
-    wire        out_free;
     wire        advance;
     wire        pop;
+    wire [47:0] beat_data;
+    wire        beat_last;
+    wire        out_free;
+    wire        out_load;
 
     wire        fetch_clk;
     wire        tally_clk;
     wire        slot0_clk;
     wire        slot1_clk;
     wire        slot2_clk;
+    wire        skid_clk;
     wire        data_clk;
 
     genvar value;
@@ -121,14 +131,10 @@ module cbd_counter_sweep (
     endfunction
 
     // Sweep state
+    assign busy_next = ~rst & (win_end | (busy & ~(sweep_valid & sweep_ready & sweep_last)));
+
     always @(posedge clk) begin
-        if (rst) begin
-            busy <= 1'b0;
-        end else if (win_end) begin
-            busy <= 1'b1;
-        end else if (sweep_valid & sweep_ready & sweep_last) begin
-            busy <= 1'b0;
-        end
+        busy <= busy_next;
     end
 
     // Issue
@@ -269,25 +275,21 @@ module cbd_counter_sweep (
     assign head = (read_pointer == 2'd0) ? slot0 :
                   (read_pointer == 2'd1) ? slot1 : slot2;
 
-    // Output register, two beats per bucket
+    // Beat select, two beats per bucket
+    // The buffer moves on whenever the skid register is empty.
     assign has_entry = (stored != 2'd0);
-    assign out_free = ~sweep_valid | sweep_ready;
-    assign advance = out_free & has_entry;
+    assign advance = has_entry & ~skid_valid;
     assign pop = advance & beat;
+    assign beat_data = beat ? {prefix_length, head[89:85], head[84:80], head[63:32]} : {head[79:64], head[31:0]};
+    assign beat_last = beat & head[90];
 
     always @(posedge clk) begin
         if (rst) begin
-            sweep_valid <= 1'b0;
-            sweep_last <= 1'b0;
             beat <= 1'b0;
             stored <= 2'd0;
             write_pointer <= 2'd0;
             read_pointer <= 2'd0;
         end else begin
-            if (out_free) begin
-                sweep_valid <= has_entry;
-                sweep_last <= has_entry & beat & head[90];
-            end
             if (advance) begin
                 beat <= ~beat;
             end
@@ -301,20 +303,57 @@ module cbd_counter_sweep (
         end
     end
 
-    cbd_clock_gate u_data_gate (
+    // Output and skid registers
+    // A beat goes straight to the output register when that is free, and into the
+    // skid register when sweep_ready was low. The data and last flag load through
+    // one clock gate, also when an accepted beat leaves nothing behind, so that
+    // sweep_last never outlives sweep_valid.
+    assign out_free = ~sweep_valid | sweep_ready;
+    assign out_load = out_free & (sweep_valid | skid_valid | advance);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            sweep_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            if (out_free) begin
+                sweep_valid <= skid_valid | advance;
+            end
+            skid_valid <= ~out_free & (skid_valid | advance);
+        end
+    end
+
+    cbd_clock_gate u_skid_gate (
         .clk       (clk),
         .enable    (advance),
+        .rst       (rst),
+        .test_en   (scan_en),
+        .gated_clk (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_last <= beat_last;
+        skid_data <= beat_data;
+    end
+
+    cbd_clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (out_load),
         .rst       (rst),
         .test_en   (scan_en),
         .gated_clk (data_clk)
     );
 
     always @(posedge data_clk) begin
-        if (beat) begin
-            sweep_data <= {prefix_length, head[89:85], head[84:80], head[63:32]};
+        if (rst) begin
+            sweep_last <= 1'b0;
         end else begin
-            sweep_data <= {head[79:64], head[31:0]};
+            sweep_last <= skid_valid ? skid_last : (advance & beat_last);
         end
+    end
+
+    always @(posedge data_clk) begin
+        sweep_data <= skid_valid ? skid_data : beat_data;
     end
 
 endmodule

@@ -3,7 +3,8 @@
 // thresholds and buffer the candidates, which a round-robin arbiter feeds into the sorted list
 // at one per cycle. When all four sweeps are over and every candidate is placed, the list goes
 // out as LIST_DEPTH commands while all sweep links are held. After a reset we clear the
-// baselines and send LIST_DEPTH clear commands before anything else.
+// baselines and send LIST_DEPTH clear commands before anything else. No input passes more
+// than a gate or two before its first flop, and every output comes straight from a flop.
 `include "cbd_defines.vh"
 
 module cbd_rank (
@@ -42,6 +43,16 @@ module cbd_rank (
 
     wire test_hold = test_mode & scan_en;
 
+    // Local reset
+    // Everything runs on this copy of rst except the command valid flops, which clear
+    // on the pin as well. The top stops blocking our command as soon as the pin falls,
+    // a cycle before this copy does.
+    reg reset_q;
+
+    always @(posedge core_clk) begin
+        reset_q <= rst;
+    end
+
     // Chains are stitched by the flow.
     assign scan_out = 4'd0;
 
@@ -51,9 +62,12 @@ module cbd_rank (
     reg [15:0] host_threshold_q;
     reg [3:0]  shift_q;
 
+    // The zero flag lags the threshold by a cycle. A new ranking copy reaches these
+    // flops three cycles after the last beat of a sweep is accepted at the earliest,
+    // when the compares of that bucket have already used the old one.
     always @(posedge core_clk) begin
         excess_threshold_q <= cfg_excess_threshold;
-        excess_threshold_zero_q <= cfg_excess_threshold == 32'd0;
+        excess_threshold_zero_q <= excess_threshold_q == 32'd0;
         host_threshold_q <= cfg_host_threshold;
         shift_q <= cfg_shift;
     end
@@ -75,7 +89,7 @@ module cbd_rank (
     wire send_start = clear_done | window_done;
 
     always @(posedge core_clk) begin
-        if (rst) begin
+        if (reset_q) begin
             clearing_q <= 1'b1;
             running_q <= 1'b0;
             clear_address_q <= 8'd0;
@@ -86,7 +100,7 @@ module cbd_rank (
         end
     end
 
-    assign status_busy = clearing_q | rst;
+    assign status_busy = clearing_q;
 
     // Lanes
     wire [3:0]   sweep_valid = {sweep3_valid, sweep2_valid, sweep1_valid, sweep0_valid};
@@ -102,7 +116,7 @@ module cbd_rank (
         for (k = 0; k < 4; k = k + 1) begin : lane
             cbd_rank_lane u_lane (
                 .clk                   (core_clk),
-                .rst                   (rst),
+                .rst                   (reset_q),
                 .scan_en               (scan_en),
                 .test_hold             (test_hold),
                 .running               (running_q),
@@ -134,7 +148,7 @@ module cbd_rank (
 
     cbd_rank_arbiter u_arbiter (
         .clk               (core_clk),
-        .rst               (rst),
+        .rst               (reset_q),
         .scan_en           (scan_en),
         .request           (has_candidate),
         .candidates        (lane_candidate),
@@ -148,7 +162,8 @@ module cbd_rank (
         .DEPTH (LIST_DEPTH)
     ) u_list (
         .clk             (core_clk),
-        .rst             (rst),
+        .rst             (reset_q),
+        .withdraw        (rst),
         .scan_en         (scan_en),
         .candidate_valid (candidate_valid),
         .candidate       (candidate),

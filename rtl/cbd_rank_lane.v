@@ -1,5 +1,6 @@
 // Rank lane of one placement: baseline memory, bucket tests and candidate buffer.
-// Beat 0 of a bucket starts the read of its baseline, and we register the read data untouched
+// Every beat is registered at the pins before the lane looks at it. Beat 0 of a bucket
+// then starts the read of its baseline, and we register the read data untouched
 // in the next cycle. The tests and a carry-save form of the update follow in one cycle, the
 // final add and keep select in another, and the new baseline is written in the next cycle
 // that is not a read. Every bucket's record goes into the candidate buffer and is kept only if
@@ -28,8 +29,40 @@ module cbd_rank_lane (
 
     localparam BUFFER_DEPTH = 4;
 
-    // Link handshake and credits
-    reg       ready_q;
+    // Link register
+    // It takes a beat whenever ready is high, and the valid records whether one came.
+    reg        ready_q;
+    reg        link_valid_q;
+    reg        link_last_q;
+    reg [47:0] link_data_q;
+    wire       link_clk;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            link_valid_q <= 1'b0;
+        end else begin
+            link_valid_q <= sweep_valid & ready_q;
+        end
+    end
+
+    cbd_clock_gate u_link_gate (
+        .clk       (clk),
+        .enable    (ready_q),
+        .rst       (rst),
+        .test_en   (scan_en),
+        .gated_clk (link_clk)
+    );
+
+    always @(posedge link_clk) begin
+        link_last_q <= sweep_last;
+        link_data_q <= sweep_data;
+    end
+
+    // Handshake and credits
+    // A beat may be on its way into the link register whenever ready is high, and
+    // the lane learns of it a cycle later. So while ready is high it is kept only
+    // if one more bucket fits, whatever the phase. The last beat of a sweep drops
+    // ready straight from the pins, so that a following sweep waits for the list.
     reg       phase_q;
     reg       finished_q;
     reg       primed_q;
@@ -39,15 +72,16 @@ module cbd_rank_lane (
     wire flagged;
     wire dropped;
 
-    wire accept = sweep_valid & ready_q;
+    wire accept = link_valid_q;
     wire accept_count = accept & ~phase_q;
     wire accept_key = accept & phase_q;
-    wire accept_last = accept_key & sweep_last;
+    wire accept_last = accept_key & link_last_q;
 
     wire       phase_next = phase_q ^ accept;
     wire       finished_next = (finished_q | accept_last) & ~list_sent;
     wire [2:0] outstanding_next = outstanding_q + {2'd0, accept_count} - {2'd0, dropped} - {2'd0, pop};
-    wire       ready_next = running & ~finished_next & (phase_next | (outstanding_next < BUFFER_DEPTH));
+    wire       ready_next = running & ~finished_next & ((phase_next & ~ready_q) | (outstanding_next < BUFFER_DEPTH));
+    wire       last_arriving = sweep_valid & sweep_last & ready_q;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -58,7 +92,7 @@ module cbd_rank_lane (
             bucket_q <= 8'd0;
             outstanding_q <= 3'd0;
         end else begin
-            ready_q <= ready_next;
+            ready_q <= ready_next & ~last_arriving;
             phase_q <= phase_next;
             finished_q <= finished_next;
             primed_q <= primed_q | accept_last;
@@ -84,8 +118,8 @@ module cbd_rank_lane (
     reg [15:0] harmonic_low_q;
 
     always @(posedge count_clk) begin
-        byte_count_q <= sweep_data[31:0];
-        harmonic_low_q <= sweep_data[47:32];
+        byte_count_q <= link_data_q[31:0];
+        harmonic_low_q <= link_data_q[47:32];
     end
 
     // Beat 1
@@ -109,12 +143,12 @@ module cbd_rank_lane (
 
     // A first sweep takes B as the baseline, which is the update with shift 0.
     always @(posedge key_clk) begin
-        key_q <= sweep_data[31:0];
-        harmonic_high_q <= sweep_data[36:32];
-        zero_count_q <= sweep_data[41:37];
-        length_q <= sweep_data[47:42];
+        key_q <= link_data_q[31:0];
+        harmonic_high_q <= link_data_q[36:32];
+        zero_count_q <= link_data_q[41:37];
+        length_q <= link_data_q[47:42];
         first_q <= ~primed_q;
-        last_q <= sweep_last;
+        last_q <= link_last_q;
         shift_q <= primed_q ? shift : 4'd0;
     end
 

@@ -2,13 +2,15 @@
 // A candidate is compared against every entry in one cycle. Each entry that it beats (or that
 // is empty) takes the entry above it, and the first of them takes the candidate, so the list
 // stays sorted by descending excess with a newcomer behind equal ones and the last entry falls
-// off a full list. To send, we move the head into the command register and shift the whole list
-// up by one, so that after DEPTH commands the list is empty again.
+// off a full list. To send, we move the head into the command registers and shift the whole list
+// up by one, so that after DEPTH commands the list is empty again. The command leaves through an
+// output register and a skid register, and cmd_ready steers only those two.
 module cbd_rank_list #(
     parameter DEPTH = 32
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        withdraw,
     input  wire        scan_en,
     input  wire        candidate_valid,
     input  wire [71:0] candidate,
@@ -76,55 +78,97 @@ module cbd_rank_list #(
     endgenerate
 
     // Send sequencing
+    // send_done follows the acceptance of the last command by a cycle, since
+    // cmd_ready only reaches the output registers.
     reg       sending_q;
     reg       loaded_all_q;
     reg [5:0] slot_q;
+    reg       send_done_q;
     reg       cmd_valid_q;
+    reg       cmd_last_q;
+    reg       skid_valid_q;
 
-    wire accepted = cmd_valid_q & cmd_ready;
-
-    assign load = sending_q & ~loaded_all_q & (~cmd_valid_q | cmd_ready);
-    assign send_done = accepted & loaded_all_q;
+    assign load = sending_q & ~loaded_all_q & ~skid_valid_q;
+    assign send_done = send_done_q;
 
     always @(posedge clk) begin
         if (rst) begin
             sending_q <= 1'b0;
             loaded_all_q <= 1'b0;
             slot_q <= 6'd0;
-            cmd_valid_q <= 1'b0;
+            send_done_q <= 1'b0;
         end else begin
             sending_q <= send_start | (sending_q & ~send_done);
             loaded_all_q <= (loaded_all_q | (load & (slot_q == DEPTH - 1))) & ~send_done;
             slot_q <= send_done ? 6'd0 : slot_q + {5'd0, load};
-            cmd_valid_q <= load | (cmd_valid_q & ~cmd_ready);
+            send_done_q <= cmd_valid_q & cmd_ready & cmd_last_q;
         end
     end
 
-    // Command register
+    // Next command
     wire [E-1:0] head = entries[E-1:0];
     wire [63:0]  command = head[E-1] ? {1'b1, slot_q, head[7:2], head[39:8], head[1:0], head[71:55]} : {1'b0, slot_q, 57'd0};
-    wire         command_clk;
+    wire         command_last = slot_q == DEPTH - 1;
+
+    // Output and skid registers
+    // A command goes straight to the output register when that is free, and into
+    // the skid register when cmd_ready was low. The valids also clear on withdraw,
+    // the partition's rst pin, which runs a cycle ahead of rst.
+    reg [63:0] cmd_data_q;
+    reg [63:0] skid_data_q;
+    reg        skid_last_q;
+
+    wire output_free = ~cmd_valid_q | cmd_ready;
+    wire output_load = output_free & (skid_valid_q | load);
+
+    always @(posedge clk) begin
+        if (rst | withdraw) begin
+            cmd_valid_q <= 1'b0;
+            skid_valid_q <= 1'b0;
+        end else begin
+            if (output_free) begin
+                cmd_valid_q <= skid_valid_q | load;
+            end
+            skid_valid_q <= ~output_free & (skid_valid_q | load);
+        end
+    end
+
+    wire skid_clk;
+
+    cbd_clock_gate u_skid_gate (
+        .clk       (clk),
+        .enable    (load),
+        .rst       (rst),
+        .test_en   (scan_en),
+        .gated_clk (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_data_q <= command;
+        skid_last_q <= command_last;
+    end
+
+    wire command_clk;
 
     cbd_clock_gate u_command_gate (
         .clk       (clk),
-        .enable    (load),
+        .enable    (output_load),
         .rst       (rst),
         .test_en   (scan_en),
         .gated_clk (command_clk)
     );
 
-    reg [63:0] cmd_data_q;
-
     always @(posedge command_clk) begin
         if (rst) begin
             cmd_data_q <= 64'd0;
+            cmd_last_q <= 1'b0;
         end else begin
-            cmd_data_q <= command;
+            cmd_data_q <= skid_valid_q ? skid_data_q : command;
+            cmd_last_q <= skid_valid_q ? skid_last_q : command_last;
         end
     end
 
-    // A reset withdraws a pending command in its first cycle.
-    assign cmd_valid = cmd_valid_q & ~rst;
+    assign cmd_valid = cmd_valid_q;
     assign cmd_data = cmd_data_q;
 
 endmodule
