@@ -8,7 +8,7 @@ alone. The clocks are ``core_clk`` (943 ps) and ``ring_clk`` (8 ns), which are
 asynchronous to each other. Every register samples on the rising edge.
 
 In the tables, a cycle is a ``core_clk`` cycle unless the ring is named.
-``LIST_DEPTH`` is 32 (the define ``CBD_LIST_DEPTH`` in ``rtl/cbd_defines.vh``).
+``LIST_DEPTH`` is 48 (the define ``CBD_LIST_DEPTH`` in ``rtl/cbd_defines.vh``).
 
 Top level ports
 ---------------

@@ -3,6 +3,6 @@
 `define CBD_DEFINES_VH
 
 // Sorted list length and match table entries (16 to 48)
-`define CBD_LIST_DEPTH 32
+`define CBD_LIST_DEPTH 48
 
 `endif

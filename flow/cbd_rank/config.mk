@@ -25,11 +25,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
 # Floorplan
-# The height is the top's row of 74 um. The width sets 54% utilization at the
-# floorplan: 4808.5 um2 of cells, scan flops included, in 143.586 x 71.82 um
-# of core less 1404.5 um2 of macros.
-export DIE_AREA = 0 0 145.746 74
-export CORE_AREA = 1.08 1.08 144.666 72.90
+# The outline is square, so that the top keeps its 2:1 shape with the rank in
+# its north row. It sets 54% utilization at the floorplan at LIST_DEPTH 48:
+# 5,870 um2 of cells, scan flops included, in 110.7 x 110.97 um of core less
+# 1,404.5 um2 of macros.
+export DIE_AREA = 0 0 112.86 113.13
+export CORE_AREA = 1.08 1.08 111.78 112.05
 export FOOTPRINT_TCL = $(FLOW)/cbd_rank/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW)/lib/scan_swap.tcl
 # The stock macro placer still checks the fixed macros against its halo.
