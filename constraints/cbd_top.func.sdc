@@ -79,6 +79,11 @@ set_input_delay {*}$ring -min 0 -add_delay [get_ports {scan_en test_mode}]
 # Resets
 # rst_n and ring_rst_n are asynchronous and feed only the two-flop synchronizers of their own domain. Each is
 # bounded by one period of that domain and has no hold check.
+# The reset inputs also take a zero input delay on their own clock, so that the
+# synchronizers' first stages count as constrained endpoints. The bounds
+# below replace the clock relation.
+set_input_delay 0 -clock core_clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 8000 -ignore_clock_latency -from [get_ports ring_rst_n]
