@@ -95,3 +95,8 @@ clean-floorplan-%:
 clean-place-%:
 	$(call orfs,$*) clean_place
 include flow/cbd_top/rules.mk
+
+# Checks run on every landing
+.PHONY: ci
+ci:
+	bash tests/ci.sh

@@ -30,46 +30,55 @@ The block is built in ASAP7 as a top level with two hardened partitions.
      - Module
      - Instances
      - Macros per instance
-     - Estimate (cells)
-     - Locked ceiling (cells)
+     - Placed cells (run P48)
+     - Locked planned size (cells)
    * - Top
      - ``cbd_top``
      - 1
      - none of its own
-     - 10,000
+     - 14,235
      - 20,000
    * - Counter partition
      - ``cbd_counter``
      - ``u_counter0`` to ``u_counter3``
      - 8 x ``fakeregfile_128x64``
-     - 20,000
+     - 7,642
      - 40,000
    * - Rank partition
      - ``cbd_rank``
      - ``u_rank``
      - 4 x ``fakeram7_256x32``
-     - 20,000
+     - 40,235
      - 40,000
 
-The whole block is about 110,000 placed instances with 36 macros. We count
+The whole block is about 85,000 placed instances with 36 macros. We count
 placed standard cells after placement and repair (logic, buffers and clock
 cells), summed over the top, the four counter placements and the rank
 partition. Tap, endcap, filler and decap cells are reported apart.
 
 The one sizing parameter is ``LIST_DEPTH`` (the define ``CBD_LIST_DEPTH``, 16
-to 48, planned 32). It sets both the length of the rank partition's sorted
-list and the number of entries in the top's match table, and a policer slot is
-simply a list position. Cells are counted at the first synthesis and again
-after the first placement, and ``LIST_DEPTH`` is then set to bring the placed
-total nearest to 110,000. If the total is still off, the planned size is
-corrected in this specification. Nothing is padded or cut to reach it.
+to 48), which is set to 48. It sets both the length of the rank partition's
+sorted list and the number of entries in the top's match table, and a policer
+slot is simply a list position. The plan aimed at 110,000 placed instances
+with 20,000 cells per partition and 10,000 at the top, and a list of 32. The
+first synthesis and placement gave 73,118 placed cells at 32, because the
+counter came out at a third of its estimate (the runs record on sizing has the
+figures). Each list entry adds about 560 cells to the rank and 190 to the top,
+so the depth went to 48, the setting nearest the plan, and the planned size
+was corrected to the 85,038 that run P48 placed. Nothing is padded or cut to
+reach a size.
 
 Floorplan
 ---------
 
-The top is about 326 by 168 um, long in x, which is the direction of data
-flow. Descriptors enter at the west edge and leave at the east edge. The
-partitions stand in two rows with a spine between them.
+The top is a rectangle of about 2:1, long in x, which is the direction of
+data flow. Descriptors enter at the west edge and leave at the east edge. The
+partitions stand in two rows with a spine between them. The table gives the
+arrangement with the plan's outlines (counter 108 x 74 um, rank 86 x 74 um).
+The outlines set from synthesis are smaller and different in shape: in run
+P48 the counter is 108 x 42.39 um, the rank 112.86 x 113.13 um and the top
+355.05 x 177.93 um, with the same rows, orientations and 12 um channels. The
+floorplan script computes every position from the partitions' abstracts.
 
 .. list-table::
    :header-rows: 1
@@ -134,9 +143,9 @@ south row, a counter has its macros on the die edge and its pins facing the
 spine. Placed MX in the north row, it is flipped in y and again has its macros
 on the die edge and its pins toward the spine.
 
-The rank partition has its four macros along its north edge in two facing
-pairs, each pair with a channel for the read and write paths of its two lanes,
-and all its pins on its south edge. Placed R0 at the east end of the north
+The rank partition has its four macros along its north edge, one at the
+east end of each lane's quarter of the width with its pins facing west into
+that lane's logic, and all its pins on its south edge. Placed R0 at the east end of the north
 row, it receives all four sweep links from the spine.
 
 Macro halos are set by the floorplan script, because the kit's default of

@@ -38,6 +38,20 @@ signoff_step() {
     tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# A command that must fail with a FAIL line of its own
+expect_failure() {
+    local log
+    log=$(mktemp)
+    "$@" >"$log" 2>&1
+    local status=$?
+    cat "$log"
+    if [ $status -eq 0 ]; then
+        echo "the check passed on a bad input"
+        return 1
+    fi
+    grep -q '^FAIL' "$log"
+}
+
 # Lock and function
 step lock signoff lock
 for level in cbd_counter cbd_rank cbd_top; do
@@ -46,20 +60,24 @@ for level in cbd_counter cbd_rank cbd_top; do
         --out "$out/signoff/$level.function"
 done
 
-# Counter through global placement
+# Counter through global placement, with its gate
 step place-cbd_counter make ci-place
+
+# Rank and top netlists; the top's synthesis reads the partitions' views
+step synth-cbd_rank make synth-cbd_rank
+step synth-cbd_top make synth-cbd_top
 
 # Early sign-off of every level
 step early-cbd_counter signoff_step "$out/early-cbd_counter.signoff.log" \
-    run signoff/cbd_counter.toml --early build/cbd_counter/3_place.odb --out "$out/signoff/cbd_counter.early"
+    run signoff/cbd_counter.toml --early build/cbd_counter/results/3_place.odb --out "$out/signoff/cbd_counter.early"
 for level in cbd_rank cbd_top; do
     step "early-$level" signoff_step "$out/early-$level.signoff.log" \
-        run "signoff/$level.toml" --early "build/$level/1_synth.v" --out "$out/signoff/$level.early"
+        run "signoff/$level.toml" --early "build/$level/synth.v" --out "$out/signoff/$level.early"
 done
 
-# Floorplan and scan targets
-step floorplan-check make check-floorplan-cbd_counter
-step floorplan-check-bad-input make check-floorplan-selftest
+# Floorplan and scan targets, and the same check on a bad input, which must fail
+step floorplan-check make check-cbd_counter
+step floorplan-check-bad-input expect_failure make check-cbd_counter CHECK_CONFIG=tests/cases/cbd_counter_bad.mk
 
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
