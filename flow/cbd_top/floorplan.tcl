@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 set die_right [microns [[$block getDieArea] xMax]]
 
 # Places a row of partitions from the west end of the core, each after a
-# channel and on an M5 track multiple, at the top or bottom of the core
-proc place_row {names orientation edge} {
+# channel and on an M5 track multiple, with their lower edges at y
+proc place_row {names orientation y} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set pitch [microns [[[ord::get_db_tech] findLayer M5] getPitch]]
@@ -14,20 +14,29 @@ proc place_row {names orientation edge} {
   foreach name $names {
     set x [expr {ceil($x / $pitch - 1e-6) * $pitch}]
     set master [[$block findInst $name] getMaster]
-    set y [expr {$edge eq "north" ? [microns [$core yMax]] - [microns [$master getHeight]] : [microns [$core yMin]]}]
     place_macro -macro_name $name -location [list $x $y] -orientation [dict get $orientation $name]
     set x [expr {$x + [microns [$master getWidth]] + $::env(TOP_CHANNEL)}]
   }
 }
 
+# South row
+set core [$block getCoreArea]
+place_row {u_counter2 u_counter3} {u_counter2 R0 u_counter3 R0} [microns [$core yMin]]
+
 # North row
 # The counters have their macros on their south edge and their pins on the
-# north edge, so they are mirrored here to put the macros on the die edge and
-# the pins on the spine. The rank partition has its pins on its south edge.
-place_row {u_counter0 u_counter1 u_rank} {u_counter0 MX u_counter1 MX u_rank R0} north
-
-# South row
-place_row {u_counter2 u_counter3} {u_counter2 R0 u_counter3 R0} south
+# north edge, so they are mirrored here to put the pins on the spine. The rank
+# partition has its pins on its south edge. The whole row stands on the
+# spine, so the counters leave the band above them free when the rank is
+# taller than they are.
+set counter_top [microns [[[$block findInst u_counter2] getBBox] yMax]]
+foreach lib [[ord::get_db] getLibs] {
+  if {[set site [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
+    set row_height [microns [$site getHeight]]
+  }
+}
+set north_y [expr {ceil(($counter_top + $::env(TOP_SPINE)) / $row_height - 1e-6) * $row_height}]
+place_row {u_counter0 u_counter1 u_rank} {u_counter0 MX u_counter1 MX u_rank R0} $north_y
 
 # Positions
 foreach name {u_counter0 u_counter1 u_rank u_counter2 u_counter3} {
