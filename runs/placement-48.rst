@@ -65,15 +65,19 @@ Top floorplan
 -------------
 
 The partitions' pins face the spine: ``u_counter0`` and ``u_counter1`` are
-placed MX at the north edge, ``u_rank`` R0 in the north row, and
-``u_counter2`` and ``u_counter3`` R0 at the south edge, with 12 um channels
-between them. The die keeps the 2:1 shape, but since the counters are only
-42 um tall beside a 113 um rank, the space between the counter rows is about
-95 um instead of the planned 20 um spine, and most of the top's area outside
-the partitions is empty. The top's own cells sit in the east region and along
-the west edge. This is open: the next floorplan should bring the north
-counters down against the spine, or reshape the rows, and the channels and
-outline must then be checked again.
+placed MX and ``u_rank`` R0 in the north row, and ``u_counter2`` and
+``u_counter3`` R0 at the south edge, with 12 um channels between them. The
+die keeps the 2:1 shape. In P48 the north row stood at the die's north edge,
+and since the counters are only 42 um tall beside a 113 um rank, the space
+between the counter rows was about 95 um instead of the planned 20 um spine.
+
+Run P48s (commit b34fd25, the top alone against the same partition views)
+stands the whole north row on the spine instead. The spine is now 20 um, as
+planned, top WNS went from +71.9 to +83.6 ps, and the placed count from
+14,235 to 14,135. The band of about 228 x 70 um above the north counters is
+empty, and so is most of the top's area outside the partitions, because the
+partitions came out smaller than planned while the outline keeps its 2:1
+shape. That band is open: a later floorplan may reshape the rows.
 
 Not run
 -------

@@ -89,6 +89,17 @@ synthesis or routing yet, so hold, overflow and DRC have not been measured.
      - not run
      - 355.05 x 177.93
      - 14,235
+   * - P48s
+     - b34fd25
+     - ``cbd_top``
+     - placement
+     - +83.6 / +5430
+     - 0
+     - not run
+     - not run
+     - not run
+     - 355.05 x 177.93
+     - 14,135
 
 Records
 -------
@@ -99,4 +110,4 @@ Records
   the RTL change that followed.
 * ``placement-48.rst``: all three levels placed at ``LIST_DEPTH`` 48, with the
   layout pictures ``cbd_counter_placed.png``, ``cbd_rank_placed.png`` and
-  ``cbd_top_placed.png``.
+  ``cbd_top_placed.png`` (from run P48s).

@@ -10,7 +10,7 @@ level `cbd_top` holds four placements of the counter partition `cbd_counter`
 (eight 128x64 two-port register files each) and one rank partition
 `cbd_rank` (four 256x32 SRAMs).
 
-![cbd_top placed, run P48](runs/cbd_top_placed.png)
+![cbd_top placed, run P48s](runs/cbd_top_placed.png)
 
 The design is **not signed off**. Every level is synthesized and placed at
 943 ps with scan flops, clock gates and its power grid; clock trees, routing,
@@ -24,7 +24,7 @@ every figure that rests on the macros' typical-only views.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | WNS +4.0 ps counter, +14.4 ps rank, +71.9 ps top, TNS 0 | P48, 3eed1f4 |
+| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | WNS +4.0 ps counter, +14.4 ps rank (P48, 3eed1f4), +83.6 ps top (P48s, b34fd25), TNS 0 | P48, P48s |
 | Scan shift | 100 MHz | WNS over +2 ns at every level | P48, 3eed1f4 |
 | Ring clock | 125 MHz, 3.6 ns port budgets | worst ring path +3,846 ps at the top | P48, 3eed1f4 |
 | Hold at SS and FF | 8 ps uncertainty | not measured (no clock tree) | |
@@ -34,7 +34,7 @@ every figure that rests on the macros' typical-only views.
 | Placed instances | about 110,000 | 85,038 standard cells at LIST_DEPTH 48 (10,689 taps apart); planned size corrected | P48, 3eed1f4 |
 | Starting utilization | 52% counter, 54% rank | 52.3%, 53.9% | P48, 3eed1f4 |
 | Top outline | about 2:1, long in x | 355.05 x 177.93 um | P48, 3eed1f4 |
-| Channels between partitions | plain, at most 12 um | 12 um within each row; the gap between the counter rows is about 95 um (open) | P48, 3eed1f4 |
+| Channels between partitions | plain, at most 12 um | 12 um within each row, 20 um spine between the rows | P48s, b34fd25 |
 | Layers | partitions M1 to M6, top M7, M8/M9 power | as set in the flow; the partitions checked by the floorplan check | P48, 3eed1f4 |
 | SLVT share | at most 25% per level | 0.0% at every level | P48, 3eed1f4 |
 | Static IR drop | 3% (1% per partition, 2% top) | not measured | |
