@@ -85,7 +85,10 @@ Power
 -----
 
 VDD and VSS are fed from a regular grid of bump sites over the block, on M9,
-at a pitch of 50 um in x and y.
+at a pitch of 50 um in x and y. The power grid build centres the grid on the
+die with every 16 um pad inside it, an even number of columns, and VDD and
+VSS in alternate columns from the west, so the sites follow the outline. For
+the outline of 355.05 x 177.93 um they are:
 
 .. list-table::
    :header-rows: 1
@@ -95,12 +98,12 @@ at a pitch of 50 um in x and y.
      - y (um)
      - Sites
    * - VDD
-     - 38, 138, 238
-     - 9, 59, 109, 159
+     - 52.53, 152.53, 252.53
+     - 13.97, 63.97, 113.97, 163.97
      - 12
    * - VSS
-     - 88, 188, 288
-     - 9, 59, 109, 159
+     - 102.53, 202.53, 302.52
+     - 13.97, 63.97, 113.97, 163.97
      - 12
 
 The power grid build places an M9 strap of the column's net on every bump

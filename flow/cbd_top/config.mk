@@ -19,7 +19,7 @@ export VERILOG_FILES = $(wildcard $(PROJECT)/rtl/cbd_top*.v) \
   $(FLOW)/lib/cbd_clock_gate.v
 export VERILOG_INCLUDE_DIRS = $(PROJECT)/rtl
 export SDC_FILE = $(PROJECT)/constraints/cbd_top.flow.sdc
-export SYNTH_SCRIPT = $(FLOW)/cbd_top/synth.tcl
+export SYNTH_SCRIPT = $(FLOW)/lib/synth.tcl
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 # Synthesis maps to LVT only, and SLVT is left to timing repair.

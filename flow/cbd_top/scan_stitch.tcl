@@ -3,21 +3,7 @@ set block [ord::get_db_block]
 set band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set buffer $::env(SCAN_BUFFER)
 
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-}
+source [file join [file dirname [info script]] .. lib scan_chain.tcl]
 
 # The clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_port {iterm} {
@@ -28,17 +14,6 @@ proc clock_port {iterm} {
     set net [[$driver findITerm [expr {[string match ICG* $name] ? "CLK" : "A"}]] getNet]
   }
   return [[lindex [$net getBTerms] 0] getName]
-}
-
-# The net on an output pin, made if the pin is open
-proc output_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$inst getName].$pin]
-    $iterm connect $net
-  }
-  return $net
 }
 
 # Flops in columns from east to west (or back), alternately up and down
@@ -108,53 +83,12 @@ dict for {index chain} $chains {
   while {[regexp {\.stage1\y} [[lindex $chain [incr last -1]] getName]]} {}
   set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
-  # Scan input
-  # A port buffer, if the flow put one there, stays at the head of the chain.
-  set head [[$block findBTerm scan_in\[$index\]] getNet]
-  foreach iterm [$head getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set head [output_net [$iterm getInst] Y]
-    }
-  }
-  [[lindex $chain 0] findITerm SI] connect $head
-
-  # Flop to flop
-  for {set k 1} {$k < [llength $chain]} {incr k} {
-    set previous [lindex $chain [expr {$k - 1}]]
-    [[lindex $chain $k] findITerm SI] connect [output_net $previous QN]
-  }
-
-  # Scan output
-  # The RTL ties scan_out low. The port buffer that the flow put there is moved
-  # onto the last flop, or a buffer is made if the port hangs on a tie cell.
-  set tail [lindex $chain end]
-  set port [[$block findBTerm scan_out\[$index\]] getNet]
-  set driver [driver_of $port]
-  if {[string match BUF* [[$driver getMaster] getName]]} {
-    [$driver findITerm A] disconnect
-  } else {
-    [output_iterm $driver] disconnect
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] scan_out_buffer$index]
-    [$driver findITerm Y] connect $port
-  }
-  [$driver findITerm A] connect [output_net $tail QN]
-  lassign [$tail getLocation] x y
+  # The port buffer sits beside the last flop, because the scan pins are far
+  # from most chains.
+  set driver [stitch_chain $index $chain $buffer]
+  lassign [[lindex $chain end] getLocation] x y
   $driver setLocation $x $y
   $driver setPlacementStatus PLACED
-
-  puts "Scan chain $index: [llength $chain] flops"
 }
 
-# Tie cells left without a load
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[output_iterm $inst] getNet]
-  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-  }
-}
+remove_idle_ties

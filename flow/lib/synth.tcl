@@ -31,11 +31,12 @@ opt -purge
 # Clock gates on enable registers
 # A register whose synchronous reset overrides its enable is left alone by
 # clockgate and keeps its enable mux, so it still sees the reset. clockgate
-# gates nothing when given a selection, so it sees every register, and the
-# assertion stops synthesis if it stacked a gate behind a gate of the RTL.
+# gates nothing when given a selection, so it sees every register. The
+# assertion stops synthesis unless every gate takes its clock straight from a
+# clock port, so that no gate is stacked behind a gate of the RTL.
 set rtl_gates [lindex [tee -q -s result.string select -count t:$icg] 0]
 clockgate -pos $icg ENA:CLK:GCLK -tie_lo SE -min_net_size 4
-select -assert-count 1 t:$icg %x:+\[CLK\] t:$icg %d
+select -assert-none t:$icg %x:+\[CLK\] t:$icg %d i:* %d
 set inferred_gates [expr {[lindex [tee -q -s result.string select -count t:$icg] 0] - $rtl_gates}]
 set file [open $::env(REPORTS_DIR)/synth_clock_gates.txt w]
 puts $file "rtl_gates $rtl_gates"
