@@ -81,7 +81,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the lock,
 design, bench and mutant checks of every level, the counter partition through
 global placement with its placement gate, the synthesis of the rank and the
 top, the early sign-off run of every level, and the floorplan and scan check,
-which must also fail on the bad input in `tests/cases/`.
+which must also fail on the bad input in `tests/cases/`. On a clean checkout
+it took 15 minutes and ended `12 passed, 0 failed` at commit 35958fa.
 
 Each level is built stage by stage under `build/<level>/`:
 
