@@ -161,6 +161,7 @@ module cbd_tb;
 
   bit     core_reset_hold = 1'b1;
   bit     core_in_reset = 1'b1;
+  bit     reset_apply_due = 1'b1;
   longint reset_assert_edge = 0;
   longint edge0 = NEVER;
   bit     epoch_active = 1'b0;
@@ -689,6 +690,7 @@ module cbd_tb;
   function automatic void core_reset_asserted(longint e);
     reset_assert_edge = e;
     core_in_reset = 1'b1;
+    reset_apply_due = 1'b1;
     epoch_active = 1'b0;
     foreach (flight[i]) begin
       if (flight[i].sampled >= e - 5 && flight[i].drop == MUST_FLOW) begin
@@ -739,7 +741,7 @@ module cbd_tb;
     // Reset pin
     if (core_reset_hold && !core_in_reset) begin
       core_reset_asserted(e);
-    end else if (!core_reset_hold && core_in_reset && !epoch_active && e > reset_assert_edge + 3) begin
+    end else if (!core_reset_hold && core_in_reset && !epoch_active) begin
       core_in_reset = 1'b0;
       core_reset_released(e);
     end
@@ -785,8 +787,9 @@ module cbd_tb;
     last_cmd_accepted = accept;
     last_cmd_data = command;
 
-    // Commands up to here belong to the old epoch
-    if (core_in_reset && e == reset_assert_edge + 2) begin
+    // Commands up to here belong to the old epoch, also when rst_n was low for one edge only
+    if (reset_apply_due && e == reset_assert_edge + 2) begin
+      reset_apply_due = 1'b0;
       core_reset_applied();
     end
 

@@ -141,8 +141,8 @@
   endtask
 
   // worst_case: every bucket a candidate, command link ready. Then a core reset in a
-  // sweep full of candidates, and windows whose host threshold sits exactly on the
-  // limit of one prefix after another.
+  // sweep full of candidates, windows whose host threshold sits exactly on the limit
+  // of one prefix after another, and windows of chosen host registers.
 
   localparam int HOST_PREFIXES = 8;
 
@@ -237,12 +237,277 @@
     end
   endfunction
 
+  // Register patterns: /16 prefixes with one chosen host per host register, so that the
+  // harmonic sum is exact. All four placements count at /16, so every lane sees the same
+  // sums. Each window's threshold puts its products a few units either side of the
+  // estimate numerator, or right at a width of the multiplier.
+
+  localparam int PATTERNS = 8;
+  localparam int PATTERN_WINDOWS = 4;
+  localparam int PATTERN_FIRST_WINDOW = HOST_PREFIXES + 3;
+
+  typedef struct {
+    int        window;
+    bit [20:0] harmonic_sum;
+    int        fixed_first;
+    int        fixed_count;
+    int        fixed_value;
+  } pattern_t;
+
+  pattern_t  patterns [PATTERNS];
+  bit [31:0] pattern_base [PATTERNS];
+  bit [31:0] pattern_hosts [PATTERNS][$];
+
+  bit [31:0] low_hash [65536];
+  bit        low_hash_filled = 1'b0;
+  bit [15:0] scan_host [16][16];
+  bit        scan_found [16][16];
+
+  function automatic int pattern_threshold(int k);
+    int thresholds [PATTERN_WINDOWS] = '{222, 1024, 32, 4923};
+    return thresholds[k];
+  endfunction
+
+  function automatic int pattern_kept(int k);
+    int kept [PATTERN_WINDOWS] = '{8, 0, 0, 4};
+    return kept[k];
+  endfunction
+
+  function automatic pattern_t make_pattern(int window, bit [20:0] harmonic_sum, int fixed_first, int fixed_count,
+                                            int fixed_value);
+    pattern_t pattern;
+    pattern.window = window;
+    pattern.harmonic_sum = harmonic_sum;
+    pattern.fixed_first = fixed_first;
+    pattern.fixed_count = fixed_count;
+    pattern.fixed_value = fixed_value;
+    return pattern;
+  endfunction
+
+  function automatic void define_patterns();
+    // Threshold 222: products 10,911,744, with carry-save rows above 2^23, and 11,290,920
+    patterns[0] = make_pattern(0, 49152, 0, 0, 0);
+    patterns[1] = make_pattern(0, 50860, 0, 0, 0);
+
+    // Threshold 1024: each product fails by less than one register can move it
+    patterns[2] = make_pattern(1, 11136, 0, 0, 0);
+    patterns[3] = make_pattern(1, 12288, 10, 2, 4);
+    patterns[4] = make_pattern(1, 11028, 10, 1, 10);
+
+    // Threshold 32: every register at 1, so the product is exactly 2^24
+    patterns[5] = make_pattern(2, 524288, 0, 0, 0);
+
+    // Threshold 4923, with bit 12 set: products 10,712,448 and 11,293,362
+    patterns[6] = make_pattern(3, 2176, 0, 0, 0);
+    patterns[7] = make_pattern(3, 2294, 0, 0, 0);
+  endfunction
+
+  // First host of each index and rank in a /16. CRC-32 with no final XOR is affine, so
+  // the hash of base | low is hash(base) ^ hash(low) ^ hash(0).
+  function automatic void scan_prefix(bit [31:0] base);
+    bit [31:0]   offset;
+    bit [31:0]   hash;
+    int unsigned index;
+    int unsigned rank;
+    if (!low_hash_filled) begin
+      for (int low = 0; low < 65536; low++) begin
+        low_hash[low] = host_hash(32'(low));
+      end
+      low_hash_filled = 1'b1;
+    end
+    for (int r = 0; r < 16; r++) begin
+      for (int v = 0; v < 16; v++) begin
+        scan_found[r][v] = 1'b0;
+      end
+    end
+    offset = host_hash(base) ^ low_hash[0];
+    for (int low = 1; low < 65536; low++) begin
+      hash = offset ^ low_hash[low];
+      index = host_index(hash);
+      rank = host_rank(hash);
+      if (!scan_found[index][rank]) begin
+        scan_found[index][rank] = 1'b1;
+        scan_host[index][rank] = low[15:0];
+      end
+    end
+  endfunction
+
+  // Hosts of pattern i under base, or 0 when the /16 lacks a rank that it needs
+  function automatic bit place_pattern(int i, bit [31:0] base);
+    int unsigned remaining;
+    int unsigned terms [$];
+    int unsigned largest;
+    int          value [16];
+    int          free_count;
+    int          rank;
+    int          index;
+    scan_prefix(base);
+    for (int r = 0; r < 16; r++) begin
+      value[r] = -1;
+    end
+    remaining = patterns[i].harmonic_sum;
+    for (int k = 0; k < patterns[i].fixed_count; k++) begin
+      value[patterns[i].fixed_first + k] = patterns[i].fixed_value;
+      remaining -= 1 << (16 - patterns[i].fixed_value);
+    end
+    free_count = 16 - patterns[i].fixed_count;
+
+    // Fewest powers of two, then split the largest until each free register has one
+    while (remaining >= 65536) begin
+      terms.push_back(65536);
+      remaining -= 65536;
+    end
+    for (int b = 15; b >= 1; b--) begin
+      if (remaining[b]) begin
+        terms.push_back(1 << b);
+      end
+    end
+    if (remaining[0] || terms.size() > free_count) begin
+      return 1'b0;
+    end
+    while (terms.size() < free_count) begin
+      terms.rsort();
+      largest = terms.pop_front();
+      if (largest <= 2) begin
+        return 1'b0;
+      end
+      terms.push_back(largest / 2);
+      terms.push_back(largest / 2);
+    end
+
+    // Rarest rank first
+    terms.sort();
+    foreach (terms[t]) begin
+      rank = 16 - $clog2(terms[t]);
+      index = -1;
+      for (int r = 0; r < 16 && index < 0; r++) begin
+        if (value[r] < 0 && (rank == 0 || scan_found[r][rank])) begin
+          index = r;
+        end
+      end
+      if (index < 0) begin
+        return 1'b0;
+      end
+      value[index] = rank;
+    end
+
+    pattern_hosts[i].delete();
+    for (int r = 0; r < 16; r++) begin
+      if (value[r] > 0) begin
+        if (!scan_found[r][value[r]]) begin
+          return 1'b0;
+        end
+        pattern_hosts[i].push_back(base | scan_host[r][value[r]]);
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Harmonic sum of a pattern's hosts, computed afresh
+  function automatic int unsigned pattern_sum(int i);
+    int unsigned registers [16];
+    int unsigned total;
+    bit [31:0]   hash;
+    for (int r = 0; r < 16; r++) begin
+      registers[r] = 0;
+    end
+    foreach (pattern_hosts[i][n]) begin
+      hash = host_hash(pattern_hosts[i][n]);
+      if (host_rank(hash) > registers[host_index(hash)]) begin
+        registers[host_index(hash)] = host_rank(hash);
+      end
+    end
+    for (int k = 0; k < patterns[i].fixed_count; k++) begin
+      if (registers[patterns[i].fixed_first + k] != patterns[i].fixed_value) begin
+        return 0;
+      end
+    end
+    total = 0;
+    for (int r = 0; r < 16; r++) begin
+      total += 1 << (16 - registers[r]);
+    end
+    return total;
+  endfunction
+
+  // Each pattern gets a bucket of its own with an empty baseline in every lane
+  function automatic void choose_patterns();
+    bit          used [4][256];
+    bit [31:0]   base;
+    bit          free;
+    int unsigned b;
+    define_patterns();
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 256; k++) begin
+        used[p][k] = 1'b0;
+      end
+    end
+    for (int i = 0; i < PATTERNS; i++) begin
+      pattern_base[i] = 0;
+      for (int j = 0; j < 256 && pattern_base[i] == 0; j++) begin
+        base = {8'(97 + 13 * i), 8'(j), 16'h0};
+        free = 1'b1;
+        for (int p = 0; p < 4; p++) begin
+          b = model.counter[p].active_bucket(base);
+          if (used[p][b] || model.rank.baseline[p][b] != 0) begin
+            free = 1'b0;
+          end
+        end
+        if (free && place_pattern(i, base)) begin
+          pattern_base[i] = base;
+          for (int p = 0; p < 4; p++) begin
+            used[p][model.counter[p].active_bucket(base)] = 1'b1;
+          end
+        end
+      end
+      if (pattern_base[i] == 0) begin
+        fail($sformatf("bench: no /16 prefix holds register pattern %0d", i));
+      end else if (pattern_sum(i) != patterns[i].harmonic_sum) begin
+        fail($sformatf("bench: register pattern %0d sums to %0d", i, pattern_sum(i)));
+      end else begin
+        note($sformatf("register pattern %0d: %s/16, %0d hosts, harmonic sum %0d", i, address_text(pattern_base[i]),
+                       pattern_hosts[i].size(), patterns[i].harmonic_sum));
+      end
+    end
+  endfunction
+
+  task automatic run_patterns();
+    int     w;
+    longint start;
+    for (int k = 0; k < PATTERN_WINDOWS; k++) begin
+      w = PATTERN_FIRST_WINDOW + k;
+      at_window(w, 1);
+      if (k == 0) begin
+        if (config_of[w].prefix_length != 32'h1010_1010 || config_of[w].host_threshold != pattern_threshold(0)) begin
+          fail("bench: the pattern windows do not count at /16");
+        end
+        choose_patterns();
+      end
+      start = window_start(w) + 200;
+      for (int i = 0; i < PATTERNS; i++) begin
+        if (patterns[i].window == k) begin
+          foreach (pattern_hosts[i][n]) begin
+            schedule_at(start + 2 * n, pattern_hosts[i][n], 16'd20000);
+          end
+          start += 40;
+        end
+      end
+      if (k + 1 < PATTERN_WINDOWS) begin
+        at_window(w, 1500);
+        ring_write(ADDR_HOST_THRESHOLD, pattern_threshold(k + 1));
+      end
+    end
+    wait_group(PATTERN_FIRST_WINDOW + PATTERN_WINDOWS - 1, GROUP_WAIT);
+    for (int k = 0; k < PATTERN_WINDOWS; k++) begin
+      expect_kept(PATTERN_FIRST_WINDOW + k, pattern_kept(k));
+    end
+  endtask
+
   task automatic test_worst_case();
     cbd_config_t c;
     cbd_model    plan;
     cbd_sweep_t  record;
     int unsigned limit [HOST_PREFIXES];
-    watchdog_edges = 75000;
+    watchdog_edges = 100000;
     c = make_config(WINDOW, RESET_PREFIX_LENGTH, RESET_HASH_SEED, 0, 0, 4);
     bring_up(c);
     sources.delete();
@@ -306,9 +571,14 @@
       end else if (w == HOST_PREFIXES + 1) begin
         at_window(w, 1500);
         ring_write(ADDR_HOST_THRESHOLD, limit[HOST_PREFIXES - 1] + 1);
+      end else begin
+        at_window(w, 1500);
+        ring_write(ADDR_PREFIX_LENGTH, 32'h1010_1010);
+        ring_write(ADDR_EXCESS_THRESHOLD, 1000);
+        ring_write(ADDR_HOST_THRESHOLD, pattern_threshold(0));
       end
     end
-    wait_group(HOST_PREFIXES + 2, GROUP_WAIT);
+    run_patterns();
     expect_kept_at_least(2, 4);
     expect_kept(HOST_PREFIXES + 2, 0);
   endtask
@@ -448,7 +718,7 @@
     end
   endtask
 
-  // reset_core: core resets in traffic, in the sweep and at slot 10
+  // reset_core: core resets in traffic, in the sweep, at slot 10 and for one edge
 
   task automatic first_cycle_after_core_reset(bit [6:0] address);
     schedule_at(edge0 + 2, attack_base(1) | 32'h11, 16'd1500);
@@ -466,9 +736,44 @@
     add_attacks(first, 8, weight, 3000, 9000);
   endtask
 
+  // Equal bytes in windows 1 and 2 leave no excess, unless window 1 was counted or its
+  // baselines written in other buckets
+  localparam bit [31:0] REPEATED_PREFIX = 32'h2B11_7400;
+
+  task automatic repeated_burst(int k);
+    at_window(k, 200);
+    schedule_burst(edge_now + 2, 20, 3, REPEATED_PREFIX, 8, 16'd6000);
+  endtask
+
+  function automatic bit candidate_covers(int g, bit [31:0] destination);
+    cbd_window_expectation expectation;
+    cbd_candidate_t        candidate;
+    expectation = group_expectation[g];
+    for (int p = 0; p < 4; p++) begin
+      foreach (expectation.lane[p][i]) begin
+        candidate = expectation.lane[p][i];
+        if ((destination & prefix_mask(candidate.prefix_length)) == candidate.prefix) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic first_windows_after_reset();
+    repeated_burst(1);
+    attacks_in_window_two(0, 3);
+    repeated_burst(2);
+    wait_group(2, GROUP_WAIT);
+    expect_kept_at_least(2, 11);
+    if (candidate_covers(2, REPEATED_PREFIX)) begin
+      fail("bench: the repeated burst is a candidate of window 2");
+    end
+  endtask
+
   task automatic test_reset_core();
     cbd_config_t c;
-    watchdog_edges = 60000;
+    watchdog_edges = 85000;
     c = make_config(WINDOW, 32'h0F13_161A, 32'h1122_3344, 60000, 5, 2);
     bring_up(c);
     set_traffic(1'b1, 70);
@@ -477,7 +782,8 @@
     wait_group(2, GROUP_WAIT);
     expect_kept_at_least(2, 11);
 
-    // Two more writes, then a reset with the prefixes installed
+    // Two more writes, then a reset with the prefixes installed. The first window
+    // after it counts with the written lengths and seeds, not the ones in use before.
     at_window(3, 1500);
     ring_write(ADDR_PREFIX_LENGTH, 32'h1013_1518);
     ring_write(ADDR_HASH_SEED, 32'h5566_7788);
@@ -485,20 +791,16 @@
     note("core reset in mid-traffic");
     core_reset_pulse(10);
     first_cycle_after_core_reset(ADDR_PREFIX_LENGTH);
-    attacks_in_window_two(0, 3);
-    wait_group(2, GROUP_WAIT);
-    expect_kept_at_least(2, 11);
+    first_windows_after_reset();
 
-    // Reset while window 3 is swept
+    // Reset while window 3 is swept, with the baseline write-back halfway through
     at_window(3, 1000);
     ring_write(ADDR_EXCESS_THRESHOLD, 70000);
     at_window(4, 150);
     note("core reset in the sweep");
     core_reset_pulse(12);
     first_cycle_after_core_reset(ADDR_STATUS);
-    attacks_in_window_two(0, 3);
-    wait_group(2, GROUP_WAIT);
-    expect_kept_at_least(2, 11);
+    first_windows_after_reset();
 
     // Reset with slot 10 pending and the previous list installed
     at_window(3, 1000);
@@ -525,11 +827,20 @@
       fail("bench: policer and table agree right after the reset, so the case is empty");
     end
     first_cycle_after_core_reset(ADDR_WINDOW_COUNT);
-    attacks_in_window_two(0, 3);
     wait_group(0, GROUP_WAIT);
-    wait_group(2, GROUP_WAIT);
-    expect_kept_at_least(2, 11);
+    first_windows_after_reset();
     read_back_config();
+
+    // One-edge reset while cmd_ready holds back the list of window 3
+    at_window(3, 3000);
+    ready_mode = READY_LOW;
+    at_window(4, 1500);
+    expect_kept_at_least(3, 24);
+    note("one-edge core reset with a list held back");
+    core_reset_pulse(1);
+    ready_mode = READY_HIGH;
+    wait_group(0, GROUP_WAIT);
+    first_windows_after_reset();
   endtask
 
   // reset_ring: ring resets in mid-window, mid-frame and after two writes
