@@ -51,7 +51,11 @@ grid and scan chains written as scripts.
 Open: clock tree synthesis, routing, GDS and hand-off views; hold; IR drop;
 DRC and LVS; the full sign-off runs; coverage and gate-level runs in CI; the
 top floorplan, whose counter rows stand about 95 um apart because the
-partitions came out smaller than planned; the items in `signoff/pending`.
+partitions came out smaller than planned; mutant survivors that still need
+better tests (counter: the macro hold-off in scan shift and the first-window
+settings delay; top: two in the ring configuration pull, the first-window
+clear flag, a rank lane's buffer reset and the counter sweep's skid valid),
+although every level clears the mutant bars.
 
 ## Layout
 
