@@ -16,6 +16,7 @@ module cbd_tb;
   localparam longint CLOSE_LIMIT    = 1100 + LIST_DEPTH;
   localparam longint FIRST_WINDOW   = 400;
   localparam int     RESPONSE_LIMIT = 40;
+  localparam longint LOAD_MARGIN    = 4;
   localparam longint POWER_UP_EDGES = 8;
 
   localparam int MUST_FLOW = 0;
@@ -356,11 +357,12 @@ module cbd_tb;
 
   // Configuration log
 
+  // A change made after the reset is in the first window once its transfer is done before the load
   function automatic cbd_config_t config_at_first_start();
     cbd_config_t value;
     value = config_value[0];
     foreach (config_commit_hi[i]) begin
-      if (config_commit_hi[i] <= edge0) begin
+      if (config_commit_hi[i] <= edge0 || config_edge_hi[i] < bound_lo[0] - LOAD_MARGIN) begin
         value = config_value[i];
       end
     end
@@ -384,7 +386,8 @@ module cbd_tb;
       return;
     end
     hi = (bound_hi[0] == UNKNOWN) ? NEVER : bound_hi[0];
-    if (config_commit_hi[i] > edge0 && config_commit_lo[i] <= hi) begin
+    if (config_commit_hi[i] > edge0 && config_edge_hi[i] >= bound_lo[0] - LOAD_MARGIN &&
+        config_commit_lo[i] <= hi) begin
       fail($sformatf("bench: configuration change at edges %0d..%0d meets the first window start",
                      rel(config_commit_lo[i]), rel(config_commit_hi[i])));
     end

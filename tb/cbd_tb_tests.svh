@@ -285,11 +285,11 @@
   endfunction
 
   function automatic void define_patterns();
-    // Threshold 222: products 10,911,744, with carry-save rows above 2^23, and 11,290,920
+    // Threshold 222: products 10,911,744 and 11,290,920, the second 146 below the numerator
     patterns[0] = make_pattern(0, 49152, 0, 0, 0);
     patterns[1] = make_pattern(0, 50860, 0, 0, 0);
 
-    // Threshold 1024: each product fails by less than one register can move it
+    // Threshold 1024: the products fail by 112,198, 1,291,846 and 1,606
     patterns[2] = make_pattern(1, 11136, 0, 0, 0);
     patterns[3] = make_pattern(1, 12288, 10, 2, 4);
     patterns[4] = make_pattern(1, 11028, 10, 1, 10);
@@ -297,7 +297,7 @@
     // Threshold 32: every register at 1, so the product is exactly 2^24
     patterns[5] = make_pattern(2, 524288, 0, 0, 0);
 
-    // Threshold 4923, with bit 12 set: products 10,712,448 and 11,293,362
+    // Threshold 4923, with bit 12 set: products 10,712,448 and 11,293,362, the second 2,296 above
     patterns[6] = make_pattern(3, 2176, 0, 0, 0);
     patterns[7] = make_pattern(3, 2294, 0, 0, 0);
   endfunction
@@ -1153,12 +1153,38 @@
     wait_core(50);
   endtask
 
-  // handshake: configuration transfer after single-domain resets
+  // handshake: configuration transfer after single-domain resets, and writes that race it
+
+  localparam bit [31:0] SHIFTED_PREFIX = 32'h3C2D_1E00;
+
+  // The frame begins one ring cycle before the reset ends, which puts the register change
+  // in the ring cycle before the snapshot of the first transfer. A snapshot of older
+  // values would lose the write, since the change flag clears with it.
+  task automatic reset_with_racing_write(bit [6:0] address, bit [31:0] data);
+    longint first_byte;
+    @(posedge core_clk);
+    core_reset_hold = 1'b1;
+    wait_core(10);
+    @(posedge ring_clk);
+    first_byte = ring_edge_now + 1;
+    fork
+      begin
+        ring_at_edge(first_byte);
+        ring_write(address, data);
+      end
+      begin
+        while (ring_edge_now < first_byte + 1) begin
+          @(posedge ring_clk);
+        end
+        core_reset_hold = 1'b0;
+      end
+    join
+  endtask
 
   task automatic test_handshake();
     cbd_config_t c;
     bit [7:0]    frame [7];
-    watchdog_edges = 52000;
+    watchdog_edges = 80000;
     c = make_config(WINDOW, RESET_PREFIX_LENGTH, 32'hA1B2_C3D4, 50000, 4, 2);
     bring_up(c);
     set_traffic(1'b1, 70);
@@ -1239,6 +1265,32 @@
       fail("bench: the write made during the core reset is not in the model");
     end
     expect_kept_at_least(2, 4);
+
+    // Core resets with a write racing the first transfer. A shift of 0 moves the baseline
+    // of window 2 up to its bytes, so the larger burst of window 3 stays below the threshold.
+    at_window(3, 1000);
+    set_traffic(1'b0, 0);
+    ring_write(ADDR_EXCESS_THRESHOLD, 50000);
+    ring_write(ADDR_HOST_THRESHOLD, 0);
+    note("core reset with a shift write racing the first transfer");
+    reset_with_racing_write(ADDR_EWMA_SHIFT, 0);
+    at_window(2, 200);
+    schedule_burst(edge_now + 2, 8, 3, SHIFTED_PREFIX, 8, 16'd5000);
+    at_window(3, 200);
+    schedule_burst(edge_now + 2, 16, 3, SHIFTED_PREFIX, 8, 16'd5000);
+    wait_group(3, GROUP_WAIT);
+    if (config_of[2].ewma_shift != 0) begin
+      fail("bench: the racing shift write is not in the model");
+    end
+    expect_kept(3, 0);
+
+    at_window(4, 1000);
+    note("core reset with a length write racing the first transfer");
+    reset_with_racing_write(ADDR_WINDOW_LENGTH, 5000);
+    wait_group(1, GROUP_WAIT);
+    if (config_of[1].window_length != 5000) begin
+      fail("bench: the racing length write is not in the model");
+    end
   endtask
 
   // lasting: a steady attack must stay installed
