@@ -70,7 +70,7 @@ module cbd_counter_sweep (
     wire [47:0] beat_data;
     wire        beat_last;
     wire        out_free;
-    wire        out_load;
+    wire        out_pending;
 
     wire        fetch_clk;
     wire        tally_clk;
@@ -307,9 +307,13 @@ module cbd_counter_sweep (
     // A beat goes straight to the output register when that is free, and into the
     // skid register when sweep_ready was low. The data and last flag load through
     // one clock gate, also when an accepted beat leaves nothing behind, so that
-    // sweep_last never outlives sweep_valid.
+    // sweep_last never outlives sweep_valid. sweep_ready comes straight from the
+    // pin, so it selects the hold in the output register's data path and stays
+    // off its clock gate, whose check falls a whole gated branch ahead of the
+    // registers. The data register then takes the reset, without which
+    // synthesis would stack a second gate on that enable.
     assign out_free = ~sweep_valid | sweep_ready;
-    assign out_load = out_free & (sweep_valid | skid_valid | advance);
+    assign out_pending = sweep_valid | skid_valid | advance;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -338,7 +342,7 @@ module cbd_counter_sweep (
 
     cbd_clock_gate u_data_gate (
         .clk       (clk),
-        .enable    (out_load),
+        .enable    (out_pending),
         .rst       (rst),
         .test_en   (scan_en),
         .gated_clk (data_clk)
@@ -347,13 +351,11 @@ module cbd_counter_sweep (
     always @(posedge data_clk) begin
         if (rst) begin
             sweep_last <= 1'b0;
-        end else begin
+            sweep_data <= 48'd0;
+        end else if (out_free) begin
             sweep_last <= skid_valid ? skid_last : (advance & beat_last);
+            sweep_data <= skid_valid ? skid_data : beat_data;
         end
-    end
-
-    always @(posedge data_clk) begin
-        sweep_data <= skid_valid ? skid_data : beat_data;
     end
 
 endmodule

@@ -113,13 +113,16 @@ module cbd_rank_list #(
     // Output and skid registers
     // A command goes straight to the output register when that is free, and into
     // the skid register when cmd_ready was low. The valids also clear on withdraw,
-    // the partition's rst pin, which runs a cycle ahead of rst.
+    // the partition's rst pin, which runs a cycle ahead of rst. cmd_ready comes
+    // straight from the pin, so it selects the hold in the output register's data
+    // path and stays off its clock gate, whose check falls a whole gated branch
+    // ahead of the registers.
     reg [63:0] cmd_data_q;
     reg [63:0] skid_data_q;
     reg        skid_last_q;
 
     wire output_free = ~cmd_valid_q | cmd_ready;
-    wire output_load = output_free & (skid_valid_q | load);
+    wire output_pending = skid_valid_q | load;
 
     always @(posedge clk) begin
         if (rst | withdraw) begin
@@ -152,7 +155,7 @@ module cbd_rank_list #(
 
     cbd_clock_gate u_command_gate (
         .clk       (clk),
-        .enable    (output_load),
+        .enable    (output_pending),
         .rst       (rst),
         .test_en   (scan_en),
         .gated_clk (command_clk)
@@ -162,7 +165,7 @@ module cbd_rank_list #(
         if (rst) begin
             cmd_data_q <= 64'd0;
             cmd_last_q <= 1'b0;
-        end else begin
+        end else if (output_free) begin
             cmd_data_q <= skid_valid_q ? skid_data_q : command;
             cmd_last_q <= skid_valid_q ? skid_last_q : command_last;
         end
