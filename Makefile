@@ -73,6 +73,60 @@ image-%: place-%
 	LEF_FILES="$(lefs)" DEF_FILE=build/$*/results/3_place.def PNG_FILE=build/$*/placed.png \
 	  klayout -zz -r $(FLOW_LIB)/layout_image.py
 
+# Clock tree, routing and GDS, with both corners loaded
+POST_PLACE := CORNERS='slow fast'
+
+cts-%: place-%
+	$(call orfs,$*) $(POST_PLACE) cts
+
+route-%: cts-%
+	$(call orfs,$*) $(POST_PLACE) route
+
+final-%: route-%
+	$(call orfs,$*) $(POST_PLACE) finish
+
+# Routed database, GDS, netlist, parasitics and constraints under the names
+# that the sign-off configuration reads
+handoff-%: final-%
+	cp build/$*/results/6_final.odb build/$*/final.odb
+	cp build/$*/results/6_final.gds build/$*/final.gds
+	cp build/$*/results/6_final.v build/$*/final.v
+	cp build/$*/results/6_final.spef build/$*/final.spef
+	cp build/$*/results/6_final.sdc build/$*/final.sdc
+
+# Hand-off views of a routed partition, one corner per session
+views-%: handoff-%
+	for corner in slow typical fast; do \
+	  $(call orfs,$*) run RUN_SCRIPT=$(FLOW_LIB)/views.tcl \
+	    VIEW_CORNER=$$corner MODE_SDC=$(CURDIR)/constraints/$*.func.sdc \
+	    RUN_LOG_NAME_STEM=views_$$corner >/dev/null || exit 1; \
+	done
+	cp build/$*/views/$*.lef build/$*/final.lef
+	cp build/$*/views/$*_slow.lib build/$*/final_SS.lib
+	cp build/$*/views/$*_typical.lib build/$*/final_TT.lib
+	cp build/$*/views/$*_fast.lib build/$*/final_FF.lib
+
+# Picture of the routed level
+picture-%: handoff-%
+	LEF_FILES="$(lefs) $(if $(filter cbd_top,$*),$(top_views))" DEF_FILE=build/$*/results/6_final.def \
+	  PNG_FILE=build/$*/final.png $(if $(filter cbd_top,$*),PNG_WIDTH=1600) \
+	  klayout -zz -r $(FLOW_LIB)/layout_image.py
+
+# Full sign-off of a level, after its layout
+signoff-%:
+	signoff run signoff/$*.toml --out build/signoff/$*
+
+# Every level from the RTL to GDS, the project's own checks and the full
+# sign-off of each level. A failing step does not stop the others.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory views-cbd_counter views-cbd_rank
+	$(MAKE) --no-print-directory -k picture-cbd_counter picture-cbd_rank handoff-cbd_top picture-cbd_top; \
+	status=$$?; \
+	$(MAKE) --no-print-directory -k gatesim flat-sta targets || status=1; \
+	$(MAKE) --no-print-directory -k signoff-cbd_counter signoff-cbd_rank signoff-cbd_top || status=1; \
+	exit $$status
+
 # Floorplan and scan targets, then the placement gate, on what is built
 check-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_LIB)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan; \
@@ -87,14 +141,19 @@ ci-place:
 
 # Restart a level from a stage whose settings changed
 clean-synth-%:
-	$(call orfs,$*) clean_synth clean_floorplan clean_place
+	$(call orfs,$*) clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish
 
 clean-floorplan-%:
-	$(call orfs,$*) clean_floorplan clean_place
+	$(call orfs,$*) clean_floorplan clean_place clean_cts clean_route clean_finish
 
 clean-place-%:
-	$(call orfs,$*) clean_place
+	$(call orfs,$*) clean_place clean_cts clean_route clean_finish
+
+clean-cts-%:
+	$(call orfs,$*) clean_cts clean_route clean_finish
 include flow/cbd_top/rules.mk
+include tests/gatesim/rules.mk
+include tests/flat/rules.mk
 
 # Checks run on every landing
 .PHONY: ci

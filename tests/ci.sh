@@ -56,16 +56,16 @@ expect_failure() {
 step lock signoff lock
 for level in cbd_counter cbd_rank cbd_top; do
     step "function-$level" signoff_step "$out/function-$level.signoff.log" \
-        run "signoff/$level.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" \
+        run "signoff/$level.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
         --out "$out/signoff/$level.function"
 done
 
 # Counter through global placement, with its gate
 step place-cbd_counter make ci-place
 
-# Rank and top netlists; the top's synthesis reads the partitions' views
+# Rank and top netlists; the top's synthesis reads the placed partitions' abstracts
 step synth-cbd_rank make synth-cbd_rank
-step synth-cbd_top make synth-cbd_top
+step synth-cbd_top make synth-cbd_top TOP_VIEWS=abstract
 
 # Early sign-off of every level
 step early-cbd_counter signoff_step "$out/early-cbd_counter.signoff.log" \

@@ -11,3 +11,13 @@ export DIE_AREA = 0 0 108 42.39
 export CORE_AREA = 1.08 1.08 106.92 41.31
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../lib/partition.mk
+
+# Power grid
+# Run R1 read 1.03% of VSS drop at a register file, mostly on the M5 straps.
+export PDN_M5_WIDTH = 0.216
+
+# Clock tree and repair
+# The pin registers' inputs need hold delay at the fast corner and have the
+# port budget's 236 ps at the slow one. Run R2 missed setup by 8.6 ps on
+# in_dest[10] behind four hold buffers, so the hold margin is 6 ps here.
+export HOLD_SLACK_MARGIN = 6

@@ -12,3 +12,8 @@ export DIE_AREA = 0 0 112.86 113.13
 export CORE_AREA = 1.08 1.08 111.78 112.05
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../lib/partition.mk
+
+# Clock tree
+# The SRAMs' inputs need 50 ps of hold, so they stay on the builder's macro
+# tree, clocked ahead of the registers that write them.
+export CBD_MACRO_TAP = tree

@@ -1,0 +1,99 @@
+# After the clock tree
+# Each memory gets a buffer of its own, driven by the nearest leaf net of its
+# clock's register tree, so that it is clocked with the registers behind the
+# deeper gated branches around it. Then the flow constraints are read again with the
+# tree built, so that the port budgets count from the registers' mean arrival,
+# and setup and hold are repaired on propagated clocks.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Root net of a tree buffer, up through the buffers that the builder added
+proc cbd_root_net {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set up [$driver getInst]
+    if {![string match clkbuf_* [$up getName]] && ![string match delaybuf_* [$up getName]]} {
+      return $net
+    }
+    set net [[$up findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves [list $inst [[cbd_root_net $inst] getName]]
+  }
+}
+
+# Clock pins of each memory, by clock
+set memories {}
+foreach pin $::cbd_macro_clock_pins {
+  lassign $pin inst_name pin_name net_name
+  dict lappend memories [list $inst_name $net_name] $pin_name
+}
+
+dict for {key pins} $memories {
+  lassign $key inst_name net_name
+  set inst [$block findInst $inst_name]
+  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
+  if {!$found} {
+    error "cts_post: $inst_name has no clock pin shape"
+  }
+
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf buffer root
+    if {$root ne $net_name} {
+      continue
+    }
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+
+  if {$best eq ""} {
+    # A clock with no leaf buffer: the pins go back on their own net
+    set net [$block findNet $net_name]
+  } else {
+    set name [string map {. _ / _} $inst_name]_clk
+    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$name]
+    $buffer setLocation [expr {$x - 2 * $micron}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+    set net [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  foreach pin_name $pins {
+    [$inst findITerm $pin_name] connect $net
+  }
+  puts "cts_post: $inst_name on [$net getName], beside [$best getName] [expr {$best_distance / $micron}] um away"
+}
+
+# Constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(CBD_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
