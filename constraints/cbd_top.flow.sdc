@@ -103,3 +103,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # tester runs the clocks at 10 ns, so their paths get ten cycles here. Sign-off holds them by case analysis.
 set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
 set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]
+# Their input delay against the ring clock would otherwise take the one-period bound of ring-to-core paths above,
+# so the same ten cycles are given to core registers as a bound of their own.
+set_max_delay 9430 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks core_clk]

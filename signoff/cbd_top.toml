@@ -15,6 +15,34 @@ sdc = ["constraints/cbd_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/cbd_top.shift.sdc"]
 
+# Supply bumps
+# The bump sites are those that flow/cbd_top/pdn.tcl prints for the 355.05 x 177.93 um outline, 16 um pads on a
+# 50 um grid with VDD and VSS columns alternating. Each pad lands on the M9 strap of its column, fed at three
+# points along the strap under the pad.
+[power]
+sources.VDD = [
+    ["M9", 52.53, 7.97], ["M9", 52.53, 13.97], ["M9", 52.53, 19.97], ["M9", 52.53, 57.97],
+    ["M9", 52.53, 63.97], ["M9", 52.53, 69.97], ["M9", 52.53, 107.97], ["M9", 52.53, 113.97],
+    ["M9", 52.53, 119.97], ["M9", 52.53, 157.97], ["M9", 52.53, 163.97], ["M9", 52.53, 169.97],
+    ["M9", 152.53, 7.97], ["M9", 152.53, 13.97], ["M9", 152.53, 19.97], ["M9", 152.53, 57.97],
+    ["M9", 152.53, 63.97], ["M9", 152.53, 69.97], ["M9", 152.53, 107.97], ["M9", 152.53, 113.97],
+    ["M9", 152.53, 119.97], ["M9", 152.53, 157.97], ["M9", 152.53, 163.97], ["M9", 152.53, 169.97],
+    ["M9", 252.53, 7.97], ["M9", 252.53, 13.97], ["M9", 252.53, 19.97], ["M9", 252.53, 57.97],
+    ["M9", 252.53, 63.97], ["M9", 252.53, 69.97], ["M9", 252.53, 107.97], ["M9", 252.53, 113.97],
+    ["M9", 252.53, 119.97], ["M9", 252.53, 157.97], ["M9", 252.53, 163.97], ["M9", 252.53, 169.97],
+]
+sources.VSS = [
+    ["M9", 102.53, 7.97], ["M9", 102.53, 13.97], ["M9", 102.53, 19.97], ["M9", 102.53, 57.97],
+    ["M9", 102.53, 63.97], ["M9", 102.53, 69.97], ["M9", 102.53, 107.97], ["M9", 102.53, 113.97],
+    ["M9", 102.53, 119.97], ["M9", 102.53, 157.97], ["M9", 102.53, 163.97], ["M9", 102.53, 169.97],
+    ["M9", 202.53, 7.97], ["M9", 202.53, 13.97], ["M9", 202.53, 19.97], ["M9", 202.53, 57.97],
+    ["M9", 202.53, 63.97], ["M9", 202.53, 69.97], ["M9", 202.53, 107.97], ["M9", 202.53, 113.97],
+    ["M9", 202.53, 119.97], ["M9", 202.53, 157.97], ["M9", 202.53, 163.97], ["M9", 202.53, 169.97],
+    ["M9", 302.52, 7.97], ["M9", 302.52, 13.97], ["M9", 302.52, 19.97], ["M9", 302.52, 57.97],
+    ["M9", 302.52, 63.97], ["M9", 302.52, 69.97], ["M9", 302.52, 107.97], ["M9", 302.52, 113.97],
+    ["M9", 302.52, 119.97], ["M9", 302.52, 157.97], ["M9", 302.52, 163.97], ["M9", 302.52, 169.97],
+]
+
 # Hardened partitions
 [[macro]]
 name = "cbd_counter"

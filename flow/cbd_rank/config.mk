@@ -17,3 +17,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../lib/partition.mk
 # The SRAMs' inputs need 50 ps of hold, so they stay on the builder's macro
 # tree, clocked ahead of the registers that write them.
 export CBD_MACRO_TAP = tree
+# Run K1 clocked the command register 76 ps ahead of the registers' mean
+# arrival, and its cmd_ready select missed setup by 41 ps.
+export CBD_LATE_GATES = u_list.u_command_gate.u_icg:2

@@ -6,10 +6,14 @@ PROJECT := $(abspath $(dir $(DESIGN_CONFIG))../..)
 FLOW := $(PROJECT)/flow
 
 # Partition views
-COUNTER_VIEWS ?= $(PROJECT)/build/cbd_counter/abstract
-RANK_VIEWS ?= $(PROJECT)/build/cbd_rank/abstract
+# The routed partitions' views by default; CI builds the top on the placed
+# partitions' abstracts (TOP_VIEWS = abstract).
+TOP_VIEWS ?= views
+COUNTER_VIEWS ?= $(PROJECT)/build/cbd_counter/$(TOP_VIEWS)
+RANK_VIEWS ?= $(PROJECT)/build/cbd_rank/$(TOP_VIEWS)
 export ADDITIONAL_LEFS = $(COUNTER_VIEWS)/cbd_counter.lef $(RANK_VIEWS)/cbd_rank.lef
 export ADDITIONAL_LIBS = $(COUNTER_VIEWS)/cbd_counter_slow.lib $(RANK_VIEWS)/cbd_rank_slow.lib
+export ADDITIONAL_GDS = $(PROJECT)/build/cbd_counter/final.gds $(PROJECT)/build/cbd_rank/final.gds
 
 # Synthesis
 # The partitions are read as Liberty cells only, so they stay black boxes.
@@ -28,6 +32,12 @@ export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 
 # The port driver of the constraints is an RVT buffer, kept out of mapping
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+# Corners after placement, with the partitions' views of each
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(COUNTER_VIEWS)/cbd_counter_slow.lib $(RANK_VIEWS)/cbd_rank_slow.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(COUNTER_VIEWS)/cbd_counter_fast.lib $(RANK_VIEWS)/cbd_rank_fast.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
 # Floorplan
 # The outline is computed from the partitions' abstracts and the top's own
@@ -52,3 +62,21 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW)/cbd_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW)/lib/place_repair.tcl
+
+# Clock tree
+# The tree builder balances the partitions' clock pins by the insertion delay
+# of their views. The constraints are read again with the tree built
+# (cts_post.tcl) and timing is repaired there.
+export PRE_CTS_TCL = $(FLOW)/lib/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW)/lib/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CBD_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 5
+
+# Routing and final report
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW)/cbd_top/final_rc.tcl
+export GDS_ALLOW_EMPTY = fake.*

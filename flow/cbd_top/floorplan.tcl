@@ -25,10 +25,10 @@ place_row {u_counter2 u_counter3} {u_counter2 R0 u_counter3 R0} [microns [$core 
 
 # North row
 # The counters have their macros on their south edge and their pins on the
-# north edge, so they are mirrored here to put the pins on the spine. The rank
-# partition has its pins on its south edge. The whole row stands on the
-# spine, so the counters leave the band above them free when the rank is
-# taller than they are.
+# north edge, so they are mirrored here to put the macros on the die edge and
+# the pins toward the spine. The rank partition has its pins on its south edge
+# and stands on the spine. It is taller than the counters, so the band between
+# the spine and the north counters takes the top's own cells.
 set counter_top [microns [[[$block findInst u_counter2] getBBox] yMax]]
 foreach lib [[ord::get_db] getLibs] {
   if {[set site [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
@@ -37,6 +37,17 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set north_y [expr {ceil(($counter_top + $::env(TOP_SPINE)) / $row_height - 1e-6) * $row_height}]
 place_row {u_counter0 u_counter1 u_rank} {u_counter0 MX u_counter1 MX u_rank R0} $north_y
+
+set counter_height [microns [[[$block findInst u_counter0] getMaster] getHeight]]
+set edge_y [expr {floor(([microns [$core yMax]] - $counter_height) / $row_height + 1e-6) * $row_height}]
+foreach name {u_counter0 u_counter1} {
+  set inst [$block findInst $name]
+  set x [microns [[$inst getBBox] xMin]]
+  set dbu [$block getDbUnitsPerMicron]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round(max($north_y, $edge_y) * $dbu)}]
+  $inst setPlacementStatus LOCKED
+}
 
 # Positions
 foreach name {u_counter0 u_counter1 u_rank u_counter2 u_counter3} {

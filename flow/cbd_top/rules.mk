@@ -6,18 +6,21 @@ cbd_top: timing-cbd_top image-cbd_top check-place-cbd_top
 
 # Partition views
 # The top is built against whatever views are there, and makes them only when
-# they are missing.
-COUNTER_VIEWS ?= $(CURDIR)/build/cbd_counter/abstract
-RANK_VIEWS ?= $(CURDIR)/build/cbd_rank/abstract
+# they are missing: the routed partitions' views, or with TOP_VIEWS = abstract
+# the placed partitions' abstracts.
+TOP_VIEWS ?= views
+export TOP_VIEWS
+COUNTER_VIEWS ?= $(CURDIR)/build/cbd_counter/$(TOP_VIEWS)
+RANK_VIEWS ?= $(CURDIR)/build/cbd_rank/$(TOP_VIEWS)
 top_views = $(COUNTER_VIEWS)/cbd_counter.lef $(RANK_VIEWS)/cbd_rank.lef
 
 synth-cbd_top: $(top_views)
 
 $(COUNTER_VIEWS)/cbd_counter.lef:
-	$(MAKE) --no-print-directory abstract-cbd_counter
+	$(MAKE) --no-print-directory $(TOP_VIEWS)-cbd_counter
 
 $(RANK_VIEWS)/cbd_rank.lef:
-	$(MAKE) --no-print-directory abstract-cbd_rank
+	$(MAKE) --no-print-directory $(TOP_VIEWS)-cbd_rank
 
 # Placement gate, supplies of every partition instance included
 check-place-cbd_top:

@@ -79,6 +79,22 @@ dict for {key pins} $memories {
   puts "cts_post: $inst_name on [$net getName], beside [$best getName] [expr {$best_distance / $micron}] um away"
 }
 
+# Late clock gates
+# A gated branch whose registers come out well ahead of the mean arrival
+# (CBD_LATE_GATES, gate instance and buffer count) gets buffers ahead of its
+# gate's clock pin, which moves the whole branch later.
+estimate_parasitics -placement
+if {[info exists ::env(CBD_LATE_GATES)]} {
+  foreach entry $::env(CBD_LATE_GATES) {
+    lassign [split $entry :] gate count
+    set name [string map {. _ / _} $gate]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $gate/CLK] \
+        -buffer_name clkbuf_late_${i}_$name -net_name clknet_late_${i}_$name
+    }
+  }
+}
+
 # Constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(CBD_SDC)
