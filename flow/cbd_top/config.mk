@@ -65,15 +65,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW)/lib/place_repair.tcl
 
 # Clock tree
 # The tree builder balances the partitions' clock pins by the insertion delay
-# of their views. The constraints are read again with the tree built
-# (cts_post.tcl) and timing is repaired there.
-export PRE_CTS_TCL = $(FLOW)/lib/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW)/lib/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CBD_SDC = $(SDC_FILE)
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 12
-export SETUP_SLACK_MARGIN = 5
+# of their views.
+include $(FLOW)/lib/clock_tree.mk
 
 # Routing and final report
 # The platform gives M8 and M9 no resistance, which stops the final report's

@@ -50,20 +50,9 @@ export SLOW_LIB_FILES += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm
 export FAST_LIB_FILES += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
 # Clock tree
-# The tree is built with the memories' clock pins held off, then the flow
-# constraints are read again with the tree built (cts_post.tcl) and timing is
-# repaired there, so that the port budgets count from the registers' mean
-# arrival. The stages after placement run with both corners (POST_PLACE in
-# the Makefile), so that hold is repaired at the fast one.
-export PRE_CTS_TCL = $(FLOW)/lib/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW)/lib/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CBD_SDC = $(SDC_FILE)
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# Margins in ps: flat timing of the hierarchy read hold inside a block 4 to 6 ps
-# worse than the block alone.
-export HOLD_SLACK_MARGIN = 12
-export SETUP_SLACK_MARGIN = 5
+# The memories' clock pins are held off while the tree is built
+# (cts_pre.tcl).
+include $(FLOW)/lib/clock_tree.mk
 
 # Routing and GDS
 # The register files and SRAMs have no layout of their own.
