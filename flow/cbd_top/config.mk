@@ -67,6 +67,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW)/lib/place_repair.tcl
 # The tree builder balances the partitions' clock pins by the insertion delay
 # of their views.
 include $(FLOW)/lib/clock_tree.mk
+export CBD_MAX_BUFFER_PERCENT = 50
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/lib/grt_pre.tcl
 
 # Routing and final report
 # The platform gives M8 and M9 no resistance, which stops the final report's

@@ -104,7 +104,10 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+# Hold repair at the top needs more buffers than the stock 20% of the
+# instances (RSZ-0060 stopped run T2 at 3,912).
+set buffer_limit [expr {[info exists ::env(CBD_MAX_BUFFER_PERCENT)] ? $::env(CBD_MAX_BUFFER_PERCENT) : 20}]
+repair_timing_helper -max_buffer_percent $buffer_limit
 detailed_placement
 check_placement
 global_connect
