@@ -79,6 +79,10 @@ The outlines set from synthesis are smaller and different in shape: in run
 P48 the counter is 108 x 42.39 um, the rank 112.86 x 113.13 um and the top
 355.05 x 177.93 um, with the same rows, orientations and 12 um channels. The
 floorplan script computes every position from the partitions' abstracts.
+Because the rank is taller than the counters, the north counters stand with
+their macros on the north die edge (y 134.46 to 176.85 um from run T2 on),
+and the band between the spine and them holds top-level cells like the
+spine.
 
 .. list-table::
    :header-rows: 1

@@ -6,8 +6,9 @@ grid, global placement, chain stitching and repair, at 943 ps with ideal
 clocks. Slack is read at SS with the func and shift SDCs (5% OCV, 30 ps setup
 uncertainty, 10% on the typical-only macros) by ``make timing-<level>``.
 Placed cells are standard cells after repair, with taps and endcaps apart, as
-``flow/lib/count_cells.tcl`` counts them. Nothing has been through clock tree
-synthesis or routing yet, so hold, overflow and DRC have not been measured.
+``flow/lib/count_cells.tcl`` counts them. The placement runs below had no
+clock tree, so hold, overflow and DRC were not measured in them. The routed
+runs follow in a table of their own.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +102,75 @@ synthesis or routing yet, so hold, overflow and DRC have not been measured.
      - 355.05 x 177.93
      - 14,135
 
+Routed runs
+-----------
+
+Each routed run is judged by ``signoff run signoff/<level>.toml``, every
+group, on extracted parasitics. Slack is the command's, at SS for setup and
+FF for hold; the shift mode's setup is at SS. Placed cells are the command's
+count of standard cells, taps and fill apart. R1, R2 and K1 were built from
+the working tree ahead of the commit named, with the settings that
+``runs/routing.rst`` gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Verdict
+     - Setup func / shift (ps)
+     - Hold (ps)
+     - Router violations, DRC
+     - IR drop
+     - Placed cells
+   * - R1
+     - ahead of c81e559
+     - ``cbd_counter``
+     - FAIL (port skew, IR, record)
+     - +13.8 / not read
+     - +9.6
+     - 0, 0
+     - 1.031%
+     - not read
+   * - R2
+     - ahead of a9e3edd
+     - ``cbd_counter``
+     - FAIL (setup, record)
+     - -8.6 / not read
+     - +9.8
+     - 0, 0
+     - passed
+     - not read
+   * - R3
+     - a9e3edd
+     - ``cbd_counter``
+     - PASS
+     - +5.1 / +2,269
+     - +3.3
+     - 0, 0
+     - 0.73%
+     - 8,546
+   * - K1
+     - ahead of c47f545
+     - ``cbd_rank``
+     - FAIL (setup, hold, port skew, record)
+     - -41.2 / not read
+     - -7.1
+     - 0, 0
+     - passed
+     - not read
+   * - K2
+     - c47f545
+     - ``cbd_rank``
+     - OPEN (setup, hold, port skew pending)
+     - -4.5 / +2,260
+     - -5.5
+     - 0, 0
+     - 0.31%
+     - 48,868
+TOPROW
+
 Records
 -------
 
@@ -111,3 +181,6 @@ Records
 * ``placement-48.rst``: all three levels placed at ``LIST_DEPTH`` 48, with the
   layout pictures ``cbd_counter_placed.png``, ``cbd_rank_placed.png`` and
   ``cbd_top_placed.png`` (from run P48s).
+* ``routing.rst``: the clock trees, routing and full sign-off of every level
+  in the first pass, with the pictures ``cbd_counter_routed.png``,
+  ``cbd_rank_routed.png`` and ``cbd_top_routed.png``.

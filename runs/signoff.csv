@@ -1,0 +1,33 @@
+name,figure,value
+cbd_counter,bench_desc_latency_cycles,5
+cbd_counter,bench_desc_per_cycle,1
+cbd_counter,bench_list_depth,48
+cbd_counter,bench_window_close_cycles,579
+cbd_counter,cell_area_um2,1160.16
+cbd_counter,core_area_um2,4257.94
+cbd_counter,die_area_um2,4578.12
+cbd_counter,excepted_endpoints,0
+cbd_counter,exceptions,4
+cbd_counter,hold_slack_ns,0.003318
+cbd_counter,period_ns,0.943
+cbd_counter,power_mw,69.5555
+cbd_counter,setup_slack_ns,0.005107
+cbd_counter,synth_cells,6978
+cbd_counter,timed_endpoints,6296
+cbd_counter,wire_length_um,59286
+cbd_rank,bench_desc_latency_cycles,5
+cbd_rank,bench_desc_per_cycle,1
+cbd_rank,bench_list_depth,48
+cbd_rank,bench_window_close_cycles,579
+cbd_rank,cell_area_um2,6542.6
+cbd_rank,core_area_um2,12284.4
+cbd_rank,die_area_um2,12767.9
+cbd_rank,excepted_endpoints,0
+cbd_rank,exceptions,4
+cbd_rank,hold_slack_ns,-0.005537
+cbd_rank,period_ns,0.943
+cbd_rank,power_mw,21.6101
+cbd_rank,setup_slack_ns,-0.004455
+cbd_rank,synth_cells,41970
+cbd_rank,timed_endpoints,27290
+cbd_rank,wire_length_um,218218
