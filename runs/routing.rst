@@ -183,3 +183,100 @@ The routed rank holds 7,127 hold buffers (``hold*`` in ``final.v``),
 because gated branches of different depth leave its registers up to 100 ps
 apart. They are most of the 6,900 cells that it gained from synthesis to
 routing. The picture ``cbd_rank_routed.png`` is the routed rank.
+
+Top
+---
+
+The top was built on the routed partitions' views of runs R3 and K2. Its
+first tree (T1, on K1's views) read -242.8 ps before repair, and 4,001 of the
+4,019 endpoints still missing after repair were scan enables. Their input
+delay against ``ring_clk`` had taken the flow SDC's one-period bound on
+ring-to-core paths, so the flow SDC now gives scan enables ten core cycles of
+their own, and repair on the same tree then reached +11.3 ps. Run T2 stopped
+in hold repair after the tree:
+
+::
+
+    [INFO RSZ-0032] Inserted 3912 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The stock limit is 20% of the instances. With 50% at the top, T3 ended the
+tree stage at +5.7 ps setup and +11.9 ps hold with 6,655 hold buffers, routed
+with no overflow and no router violation, and the flow's final report read
++20.8 ps. The tree balances the partitions' clock pins by the insertion delay
+in their views (152 to 280 ps in the counter's), so the top's registers sit
+at about 600 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (T3)
+     - Value
+   * - Placed cells, area
+     - 22,725, 3,677.5 um2 (56.2% of the core with the partitions)
+   * - Setup func / shift at SS
+     - +20.8 ps / +5,429 ps
+   * - Hold
+     - -20.0 ps at SS (9 endpoints), -11.8 ps at TT (20), -9.4 ps at FF (62)
+   * - Clock latency, skew, port skew, slew
+     - 601 ps, 132.9 ps, 51.3 ps, 39.7 ps
+   * - Wire length, router violations
+     - 206,481 um, 0
+   * - Power, of which partitions
+     - 307.4 mW, 299.8 mW
+
+The hold misses are scan-in pins whose chain neighbour lies in a branch about
+130 ps earlier (``u_through.s2_data[104]`` to ``u_reset.counter0_reset``),
+and 75 of the 333 port registers stand more than 47.15 ps from the mean
+(``u_through.desc_out_data[113]`` at 549.7 ps against 601.0 ps). Both come
+from the same spread of the top's tree, and both are in ``signoff/pending``.
+
+The first IR check of the top could not run:
+
+::
+
+    error drop/VSS: power.sources: ['M9', 102.53, 7.97] lies on no wire of VSS
+
+The grid build prints the bump sites with VDD in the first column, but
+pdngen put the VSS strap there and every strap about 0.27 um east of the
+printed site. The sign-off configuration now feeds each net at its straps'
+real centres in the printed rows. ``pdn.tcl`` still has to be made to print,
+and the integration notes to give, the sites that the grid is built to.
+
+Own checks
+----------
+
+All run with ``make`` on the final netlists, SPEF and databases of R3, K2 and
+T3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Result
+   * - ``scan-sim-<level>``
+     - pass at every level: counter chains of 306, 306, 306 and 304 flops,
+       rank chains of 1,664, and the top's own chains of 2,551, 2,552 and 409
+       with every partition chain shifted through the top's pins
+   * - ``xprop-<level>``
+     - pass at every level: no control output unknown in the 400 to 500
+       cycles after reset
+   * - ``flat-sta``
+     - fail: func setup +10.1 ps at SS and +223.5 ps at FF, hold -20.3 ps at
+       SS and -14.2 ps at FF, paths across a partition boundary -12.6 ps (SS)
+       and -14.2 ps (FF) of hold; shift hold -1.5 ps and -1.1 ps
+   * - ``targets``
+     - fail on the block's 105,777 standard cells against the specification's
+       85,000 within 10%; utilization, channels (12 um), die edges (about
+       1.1 um) and SLVT (at most 1.3% of a level's cells) pass, as do one
+       descriptor per cycle, a latency of 5 and a window close of 1,092 cycles
+   * - ``gatesim-bad``, ``flat-bad``
+     - every bad input made its check fail
+
+The flat run shows hold misses across the partition boundaries that neither
+the partitions alone nor the top on its views show, from the partitions'
+clock latency against the top's tree. The cell count failed because the block
+gained about 20,800 cells after placement (84,938 in runs P48 and P48s), most
+of them hold buffers. It now stands within 4% of
+the first plan's 110,000, and which of the two figures binds is still to be
+settled in the specification.

@@ -169,7 +169,15 @@ the working tree ahead of the commit named, with the settings that
      - 0, 0
      - 0.31%
      - 48,868
-TOPROW
+   * - T3
+     - 1602d1b
+     - ``cbd_top``
+     - open (hold, port skew, IR, LVS pending)
+     - +20.8 / +5,429
+     - -20.0 at SS, -9.4 at FF
+     - 0, DRC see routing.rst
+     - 29.1% VDD
+     - 22,725
 
 Records
 -------

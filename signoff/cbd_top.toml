@@ -16,31 +16,34 @@ name = "shift"
 sdc = ["constraints/cbd_top.shift.sdc"]
 
 # Supply bumps
-# The bump sites are those that flow/cbd_top/pdn.tcl prints for the 355.05 x 177.93 um outline, 16 um pads on a
-# 50 um grid with VDD and VSS columns alternating. Each pad lands on the M9 strap of its column, fed at three
-# points along the strap under the pad.
+# Each bump lands on the M9 strap of its column, fed at three points along the strap under its 16 um pad. The
+# straps stand where the grid of run T3 put them (centres at x 52.8 to 352.8 um, VSS first from the west), which
+# is not the column order that flow/cbd_top/pdn.tcl prints; the rows are those it prints.
 [power]
 sources.VDD = [
-    ["M9", 52.53, 7.97], ["M9", 52.53, 13.97], ["M9", 52.53, 19.97], ["M9", 52.53, 57.97],
-    ["M9", 52.53, 63.97], ["M9", 52.53, 69.97], ["M9", 52.53, 107.97], ["M9", 52.53, 113.97],
-    ["M9", 52.53, 119.97], ["M9", 52.53, 157.97], ["M9", 52.53, 163.97], ["M9", 52.53, 169.97],
-    ["M9", 152.53, 7.97], ["M9", 152.53, 13.97], ["M9", 152.53, 19.97], ["M9", 152.53, 57.97],
-    ["M9", 152.53, 63.97], ["M9", 152.53, 69.97], ["M9", 152.53, 107.97], ["M9", 152.53, 113.97],
-    ["M9", 152.53, 119.97], ["M9", 152.53, 157.97], ["M9", 152.53, 163.97], ["M9", 152.53, 169.97],
-    ["M9", 252.53, 7.97], ["M9", 252.53, 13.97], ["M9", 252.53, 19.97], ["M9", 252.53, 57.97],
-    ["M9", 252.53, 63.97], ["M9", 252.53, 69.97], ["M9", 252.53, 107.97], ["M9", 252.53, 113.97],
-    ["M9", 252.53, 119.97], ["M9", 252.53, 157.97], ["M9", 252.53, 163.97], ["M9", 252.53, 169.97],
+    ["M9", 102.80, 7.97], ["M9", 102.80, 13.97], ["M9", 102.80, 19.97], ["M9", 102.80, 57.97],
+    ["M9", 102.80, 63.97], ["M9", 102.80, 69.97], ["M9", 102.80, 107.97], ["M9", 102.80, 113.97],
+    ["M9", 102.80, 119.97], ["M9", 102.80, 157.97], ["M9", 102.80, 163.97], ["M9", 102.80, 169.97],
+    ["M9", 202.80, 7.97], ["M9", 202.80, 13.97], ["M9", 202.80, 19.97], ["M9", 202.80, 57.97],
+    ["M9", 202.80, 63.97], ["M9", 202.80, 69.97], ["M9", 202.80, 107.97], ["M9", 202.80, 113.97],
+    ["M9", 202.80, 119.97], ["M9", 202.80, 157.97], ["M9", 202.80, 163.97], ["M9", 202.80, 169.97],
+    ["M9", 302.80, 7.97], ["M9", 302.80, 13.97], ["M9", 302.80, 19.97], ["M9", 302.80, 57.97],
+    ["M9", 302.80, 63.97], ["M9", 302.80, 69.97], ["M9", 302.80, 107.97], ["M9", 302.80, 113.97],
+    ["M9", 302.80, 119.97], ["M9", 302.80, 157.97], ["M9", 302.80, 163.97], ["M9", 302.80, 169.97],
 ]
 sources.VSS = [
-    ["M9", 102.53, 7.97], ["M9", 102.53, 13.97], ["M9", 102.53, 19.97], ["M9", 102.53, 57.97],
-    ["M9", 102.53, 63.97], ["M9", 102.53, 69.97], ["M9", 102.53, 107.97], ["M9", 102.53, 113.97],
-    ["M9", 102.53, 119.97], ["M9", 102.53, 157.97], ["M9", 102.53, 163.97], ["M9", 102.53, 169.97],
-    ["M9", 202.53, 7.97], ["M9", 202.53, 13.97], ["M9", 202.53, 19.97], ["M9", 202.53, 57.97],
-    ["M9", 202.53, 63.97], ["M9", 202.53, 69.97], ["M9", 202.53, 107.97], ["M9", 202.53, 113.97],
-    ["M9", 202.53, 119.97], ["M9", 202.53, 157.97], ["M9", 202.53, 163.97], ["M9", 202.53, 169.97],
-    ["M9", 302.52, 7.97], ["M9", 302.52, 13.97], ["M9", 302.52, 19.97], ["M9", 302.52, 57.97],
-    ["M9", 302.52, 63.97], ["M9", 302.52, 69.97], ["M9", 302.52, 107.97], ["M9", 302.52, 113.97],
-    ["M9", 302.52, 119.97], ["M9", 302.52, 157.97], ["M9", 302.52, 163.97], ["M9", 302.52, 169.97],
+    ["M9", 52.80, 7.97], ["M9", 52.80, 13.97], ["M9", 52.80, 19.97], ["M9", 52.80, 57.97],
+    ["M9", 52.80, 63.97], ["M9", 52.80, 69.97], ["M9", 52.80, 107.97], ["M9", 52.80, 113.97],
+    ["M9", 52.80, 119.97], ["M9", 52.80, 157.97], ["M9", 52.80, 163.97], ["M9", 52.80, 169.97],
+    ["M9", 152.80, 7.97], ["M9", 152.80, 13.97], ["M9", 152.80, 19.97], ["M9", 152.80, 57.97],
+    ["M9", 152.80, 63.97], ["M9", 152.80, 69.97], ["M9", 152.80, 107.97], ["M9", 152.80, 113.97],
+    ["M9", 152.80, 119.97], ["M9", 152.80, 157.97], ["M9", 152.80, 163.97], ["M9", 152.80, 169.97],
+    ["M9", 252.80, 7.97], ["M9", 252.80, 13.97], ["M9", 252.80, 19.97], ["M9", 252.80, 57.97],
+    ["M9", 252.80, 63.97], ["M9", 252.80, 69.97], ["M9", 252.80, 107.97], ["M9", 252.80, 113.97],
+    ["M9", 252.80, 119.97], ["M9", 252.80, 157.97], ["M9", 252.80, 163.97], ["M9", 252.80, 169.97],
+    ["M9", 352.80, 7.97], ["M9", 352.80, 13.97], ["M9", 352.80, 19.97], ["M9", 352.80, 57.97],
+    ["M9", 352.80, 63.97], ["M9", 352.80, 69.97], ["M9", 352.80, 107.97], ["M9", 352.80, 113.97],
+    ["M9", 352.80, 119.97], ["M9", 352.80, 157.97], ["M9", 352.80, 163.97], ["M9", 352.80, 169.97],
 ]
 
 # Hardened partitions
