@@ -243,6 +243,22 @@ printed site. The sign-off configuration now feeds each net at its straps'
 real centres in the printed rows. ``pdn.tcl`` still has to be made to print,
 and the integration notes to give, the sites that the grid is built to.
 
+The full run of T3 ended ``SIGNOFF FAIL`` with 23 checks passed; slack,
+clocks, IR, DRC, LVS and levels failed. Its IR check ran with the printed
+bump sites, and the figures above are from a second run of the power and IR
+checks alone with the bumps on the straps. DRC found two rules that stock
+blocks do not break, both in the top's own wiring:
+
+::
+
+    fail rule/M4.W.3: 353 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+    fail rule/M5.AUX.3: 28162 of 'M5 may not bend' at (233.71, 54.29) in cbd_top ...
+    fail gds/cells: 1 cells differ between the GDS and the database: cbd_rank is not drawn as in its library
+
+They have not been diagnosed. The levels check failed because the rank's own
+run K2 came before its pending list and so reads FAIL. The run wrote the
+top's 19 figures to ``runs/signoff.csv``.
+
 Own checks
 ----------
 

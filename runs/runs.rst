@@ -172,10 +172,10 @@ the working tree ahead of the commit named, with the settings that
    * - T3
      - 1602d1b
      - ``cbd_top``
-     - open (hold, port skew, IR, LVS pending)
+     - FAIL (slack, clocks, IR, DRC, LVS, levels; pending)
      - +20.8 / +5,429
      - -20.0 at SS, -9.4 at FF
-     - 0, DRC see routing.rst
+     - 0, 28,515 markers
      - 29.1% VDD
      - 22,725
 

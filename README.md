@@ -15,7 +15,7 @@ level `cbd_top` holds four placements of the counter partition `cbd_counter`
 The design is **not signed off**. Every level has been taken through clock
 tree synthesis and routing to GDS with its hand-off views, and through the
 full sign-off run (run R3, K2 and T3). The counter partition passes
-(`SIGNOFF PASS`); the rank partition and the top are open, with every miss
+(`SIGNOFF PASS`); the rank partition and the top are not, and every miss is
 listed in `signoff/pending` with its figure. This is the first full pass, and
 its misses are the work of the next.
 
@@ -43,11 +43,11 @@ typical-only views is an estimate.
 | Layers | partitions M1 to M6, top M7, M8/M9 power | as routed; the sign-off routing check holds the top's signals to M7 | R3, K2, T3 |
 | SLVT share | at most 25% per level | 1.3% counter, 1.1% rank, 1.0% top, of cells | targets, T3 |
 | Static IR drop | 3% in all (1% per partition, 2% top) | counter 0.73%, rank 0.31%, top 29.1% VDD and 17.3% VSS (pending) | R3, K2, T3 |
-| DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the counter and the rank; the top's LVS stops on the rank's cell and its DRC had not finished at landing (pending) | R3, K2, T3 |
+| DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the counter and the rank; at the top, 28,162 markers of M5.AUX.3 and 353 of M4.W.3 in the top's own wiring, and DRC and LVS both find the rank's cell not drawn as in its library (pending) | R3, K2, T3 |
 | Coverage | 90% of lines and branches | 100% and 100% in the counter and the rank; the top's coverage check passes | R3, K2, T3 |
 | Mutants | 26 of 30 and 14 of 20 | counter 29/30 and 19/20, rank 30/30 and 20/20, top 29/30 and 16/20 | R3, K2, and a mutants-only run at c81e559 |
 | Own checks | scan shift, four-state reset, flat timing, targets | scan shift and reset pass at every level; flat timing fails on hold (-20.3 ps at SS, -14.2 ps at FF, boundary paths -12.6 ps and -14.2 ps); targets fail on the cell count only; every bad-input rule fails as it must | R3, K2, T3 |
-| Sign-off | SIGNOFF PASS at every level | counter PASS; rank OPEN; top open with misses (pending) | R3, K2, T3 |
+| Sign-off | SIGNOFF PASS at every level | counter PASS; rank FAIL on the four items now pending (run ahead of the list); top FAIL on slack, clocks, IR, DRC, LVS and levels, all pending | R3, K2, T3 |
 
 ## What is closed and what is open
 
@@ -61,7 +61,7 @@ flat timing and target checks, each seen to fail on a bad input.
 Open, each with its figure in `signoff/pending` or in `runs/routing.rst`:
 the rank's setup and hold misses on `cmd_ready` paths (4.5 ps and 5.5 ps) and
 one link register 0.45 ps outside the port skew window, which need a
-post-route ECO stage that this pass does not have yet; at the top, hold on scan-in pins (-20.0 ps at SS), the port skew (51.3 ps), the static IR drop (29.1% on VDD against 2%), LVS, whose trace stops on the rank's cell, and the placed cell count against the specification's corrected 85,000, all from the spread of the top's clock tree, its grid and the register files' power; the
+post-route ECO stage that this pass does not have yet; at the top, hold on scan-in pins (-20.0 ps at SS), the port skew (51.3 ps), the static IR drop (29.1% on VDD against 2%), DRC (M5.AUX.3 and M4.W.3 markers in the top's wiring), LVS and DRC stopping on the rank's cell, and the placed cell count against the specification's corrected 85,000, all from the spread of the top's clock tree, its grid and the register files' power; the
 partitions' wide hold repair (7,127 hold buffers in the rank), which comes
 from gated clock branches of different depth; mutant survivors that still
 need better tests (counter: the macro hold-off in scan shift and the
