@@ -104,9 +104,10 @@ only its `SIGNOFF PASS` counts as signed off.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage and mutant checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took 17 minutes and ended `12 passed, 0 failed` at commit 1602d1b. The layout and the full sign-off are not in CI; they take about three hours on 12 threads.
 
-Each level is built stage by stage under `build/<level>/`, and
-`make signoff` rebuilds every level from a clean checkout to GDS, then runs
-the project's own checks and the full sign-off of each level:
+Each level is built stage by stage under `build/<level>/`. `make signoff`
+chains every stage from a clean checkout to GDS, then the project's own checks
+and the full sign-off of each level. Each of its stages ran for runs R3, K2
+and T3, but it has not yet been run end to end from an empty `build/`:
 
     make views-cbd_counter views-cbd_rank     # partitions to GDS and hand-off views
     make handoff-cbd_top picture-cbd_top      # top on the routed partitions' views
