@@ -1,7 +1,11 @@
 # Partition physical design on the flow's stock stages
 
 FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 4
+# Threads of each level. A run repeats exactly only at the same count.
+THREADS_cbd_counter := 6
+THREADS_cbd_rank := 6
+THREADS_cbd_top := 12
+threads = $(or $(THREADS),$(THREADS_$(1)),4)
 LEVELS := cbd_counter cbd_rank
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_LIB := $(CURDIR)/flow/lib
@@ -20,11 +24,11 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LOG_DIR=$(CURDIR)/build/$(1)/logs \
 	REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
 	OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
-	NUM_CORES=$(THREADS) \
+	NUM_CORES=$(call threads,$(1)) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
 count = ODB=$(CURDIR)/build/$(1)/results/$(2).odb COUNT_REPORT=$(CURDIR)/build/$(1)/reports/cells_$(3).txt \
-	openroad -no_splash -threads $(THREADS) -exit $(FLOW_LIB)/count_cells.tcl >/dev/null && \
+	openroad -no_splash -threads $(call threads,$(1)) -exit $(FLOW_LIB)/count_cells.tcl >/dev/null && \
 	cat build/$(1)/reports/cells_$(3).txt
 
 lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -82,7 +86,29 @@ cts-%: place-%
 route-%: cts-%
 	$(call orfs,$*) $(POST_PLACE) route
 
-final-%: route-%
+# Timing ECO on the routed database, once for each route: repair on the
+# extracted parasitics (flow/lib/eco.tcl), then detailed routing
+# (flow/lib/eco_route.tcl). A pin that the router finds without access point
+# (DRT-1231) has its net routed again in the next attempt.
+eco-%: route-%
+	if [ ! build/$*/results/5_route.eco -nt build/$*/results/5_3_fillcell.odb ]; then \
+	  rm -f build/$*/results/5_4_eco_placed.odb build/$*/results/5_5_eco_unroute.txt; \
+	  $(call orfs,$*) $(POST_PLACE) run RUN_SCRIPT=$(FLOW_LIB)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
+	  for attempt in 1 2 3 4 0; do \
+	    [ -f build/$*/results/5_4_eco_placed.odb ] || break; \
+	    [ $$attempt -gt 0 ] || exit 1; \
+	    $(call orfs,$*) $(POST_PLACE) run RUN_SCRIPT=$(FLOW_LIB)/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && break; \
+	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	      build/$*/logs/5_5_eco_route_$$attempt.log >build/$*/results/5_5_eco_new_pins.txt; \
+	    [ -s build/$*/results/5_5_eco_new_pins.txt ] || exit 1; \
+	    cat build/$*/results/5_5_eco_new_pins.txt >>build/$*/results/5_5_eco_unroute.txt; \
+	  done; \
+	  touch build/$*/results/5_route.eco; \
+	fi
+	grep -h '^eco' build/$*/logs/5_4_eco.log build/$*/logs/5_5_eco_route_*.log 2>/dev/null || true
+
+final-%: eco-%
 	$(call orfs,$*) $(POST_PLACE) finish
 
 # Routed database, GDS, netlist, parasitics and constraints under the names
@@ -117,7 +143,8 @@ signoff-%:
 	signoff run signoff/$*.toml --out build/signoff/$*
 
 # Every level from the RTL to GDS, the project's own checks and the full
-# sign-off of each level. A failing step does not stop the others.
+# sign-off of each level, then the own checks that read the top's sign-off
+# results. A failing step does not stop the others.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory views-cbd_counter views-cbd_rank
@@ -125,6 +152,7 @@ signoff:
 	status=$$?; \
 	$(MAKE) --no-print-directory -k gatesim flat-sta targets || status=1; \
 	$(MAKE) --no-print-directory -k signoff-cbd_counter signoff-cbd_rank signoff-cbd_top || status=1; \
+	$(MAKE) --no-print-directory -k ir-top ir-bad nested-pins nested-pins-bad || status=1; \
 	exit $$status
 
 # Floorplan and scan targets, then the placement gate, on what is built
@@ -154,6 +182,8 @@ clean-cts-%:
 include flow/cbd_top/rules.mk
 include tests/gatesim/rules.mk
 include tests/flat/rules.mk
+include tests/drc/rules.mk
+include tests/ir/rules.mk
 
 # Checks run on every landing
 .PHONY: ci

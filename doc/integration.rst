@@ -84,33 +84,76 @@ any other command.
 Power
 -----
 
-VDD and VSS are fed from a regular grid of bump sites over the block, on M9,
-at a pitch of 50 um in x and y. The power grid build centres the grid on the
-die with every 16 um pad inside it, an even number of columns, and VDD and
-VSS in alternate columns from the west, so the sites follow the outline. For
-the outline of 355.05 x 177.93 um they are:
+VDD and VSS are fed from a regular grid of bump sites over the block, with a
+16 um pad on each site and a pitch of 50 um in x and y. The power grid build
+centres the grid on the die with every pad inside it. The nets alternate
+along both axes in a checkerboard, with VDD in the south-west corner, so each
+net has 14 of the 28 sites. For the outline of 355.05 x 177.93 um the sites
+are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Net
-     - x (um)
-     - y (um)
-     - Sites
-   * - VDD
-     - 52.53, 152.53, 252.53
-     - 13.97, 63.97, 113.97, 163.97
-     - 12
-   * - VSS
-     - 102.53, 202.53, 302.52
-     - 13.97, 63.97, 113.97, 163.97
-     - 12
+   * - y (um)
+     - x = 27.525
+     - 77.525
+     - 127.525
+     - 177.525
+     - 227.525
+     - 277.525
+     - 327.525
+   * - 163.965
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 113.965
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 63.965
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 13.965
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
 
-The power grid build places an M9 strap of the column's net on every bump
-column and feeds the mesh at these 24 sites, which are also the sources of the
-static IR check. The block's 3% IR-drop limit runs from these sites down to
-the cells. The chip's grid must deliver the full supply at the sites. The 36
-macros alone draw about 123 mA at 0.70 V, about 10 mA per site.
+M8 and M9 carry only the supply mesh, in 1.7 um (M8) and 2 um (M9) straps of
+both nets side by side, so that every pad has two whole M9 straps of its own
+net under it. A site feeds the mesh where those straps meet the M8 straps of
+the same net, which gives four to six feed points a pad. The grid build
+reads these points from the straps it made, prints each site with its count,
+and writes them as the IR sources of sign-off (``signoff/cbd_top.bumps.toml``).
+The build stops when that file differs from what it wrote, so the sign-off
+list always matches the grid.
+
+The block's 3% IR-drop limit runs from these sites down to the cells. The
+chip's grid must deliver the full supply at the sites. At the specification's
+macro power (2.5 mW a register file, 1.5 mW an SRAM) the partitions draw about
+101 mW and each net carries about 150 mA, or 11 mA a site. The fake macros'
+Liberty power is higher (8.3 mW a register file), and at that figure the
+partitions draw about 300 mW, 440 mA a net.
+
+A grid that is to be checked against the list must be built with
+``BUMP_LIST`` pointing at it; ``tests/cases/cbd_top_bad.bumps.toml`` has one
+point moved, and a floorplan built with it stops in the grid step.
 
 Scan
 ----

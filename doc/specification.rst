@@ -51,9 +51,9 @@ The block is built in ASAP7 as a top level with two hardened partitions.
      - 40,235
      - 40,000
 
-The whole block is about 85,000 placed instances with 36 macros. We count
-placed standard cells after placement and repair (logic, buffers and clock
-cells), summed over the top, the four counter placements and the rank
+The whole block is about 110,000 placed instances with 36 macros. We count
+the standard cells of the routed levels (logic, buffers, clock cells and hold
+buffers), summed over the top, the four counter placements and the rank
 partition. Tap, endcap, filler and decap cells are reported apart.
 
 The one sizing parameter is ``LIST_DEPTH`` (the define ``CBD_LIST_DEPTH``, 16
@@ -64,9 +64,12 @@ with 20,000 cells per partition and 10,000 at the top, and a list of 32. The
 first synthesis and placement gave 73,118 placed cells at 32, because the
 counter came out at a third of its estimate (the runs record on sizing has the
 figures). Each list entry adds about 560 cells to the rank and 190 to the top,
-so the depth went to 48, the setting nearest the plan, and the planned size
-was corrected to the 85,038 that run P48 placed. Nothing is padded or cut to
-reach a size.
+so the depth went to 48, the setting nearest the plan. Run P48 then placed
+85,038 cells, and for a while this document gave that as the block's size.
+That count was taken before the clock trees and hold repair, which the
+definition above includes; the routed levels of runs R3, K2 and T3 hold
+105,777 cells, so the plan's figure stands. Nothing is padded or cut to reach
+a size.
 
 Floorplan
 ---------

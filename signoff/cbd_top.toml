@@ -1,5 +1,5 @@
 # Top level
-include = "signoff/cbd_top.limits.toml"
+include = ["signoff/cbd_top.limits.toml", "signoff/cbd_top.bumps.toml"]
 design = "designs/cbd_top.json"
 
 [files]
@@ -15,36 +15,15 @@ sdc = ["constraints/cbd_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/cbd_top.shift.sdc"]
 
-# Supply bumps
-# Each bump lands on the M9 strap of its column, fed at three points along the strap under its 16 um pad. The
-# straps stand where the grid of run T3 put them (centres at x 52.8 to 352.8 um, VSS first from the west), which
-# is not the column order that flow/cbd_top/pdn.tcl prints; the rows are those it prints.
+# Partition power at the top
+# The static drop is judged at the specification's macro power, 2.5 mW for each
+# register file and 1.5 mW for each SRAM, in place of the fake macros' Liberty
+# power (8.3 mW a register file). Each partition adds its own logic as its run
+# gives it: counter run R3 2.8 mW beside its register files, rank run K2
+# 3.7 mW beside its SRAMs.
 [power]
-sources.VDD = [
-    ["M9", 102.80, 7.97], ["M9", 102.80, 13.97], ["M9", 102.80, 19.97], ["M9", 102.80, 57.97],
-    ["M9", 102.80, 63.97], ["M9", 102.80, 69.97], ["M9", 102.80, 107.97], ["M9", 102.80, 113.97],
-    ["M9", 102.80, 119.97], ["M9", 102.80, 157.97], ["M9", 102.80, 163.97], ["M9", 102.80, 169.97],
-    ["M9", 202.80, 7.97], ["M9", 202.80, 13.97], ["M9", 202.80, 19.97], ["M9", 202.80, 57.97],
-    ["M9", 202.80, 63.97], ["M9", 202.80, 69.97], ["M9", 202.80, 107.97], ["M9", 202.80, 113.97],
-    ["M9", 202.80, 119.97], ["M9", 202.80, 157.97], ["M9", 202.80, 163.97], ["M9", 202.80, 169.97],
-    ["M9", 302.80, 7.97], ["M9", 302.80, 13.97], ["M9", 302.80, 19.97], ["M9", 302.80, 57.97],
-    ["M9", 302.80, 63.97], ["M9", 302.80, 69.97], ["M9", 302.80, 107.97], ["M9", 302.80, 113.97],
-    ["M9", 302.80, 119.97], ["M9", 302.80, 157.97], ["M9", 302.80, 163.97], ["M9", 302.80, 169.97],
-]
-sources.VSS = [
-    ["M9", 52.80, 7.97], ["M9", 52.80, 13.97], ["M9", 52.80, 19.97], ["M9", 52.80, 57.97],
-    ["M9", 52.80, 63.97], ["M9", 52.80, 69.97], ["M9", 52.80, 107.97], ["M9", 52.80, 113.97],
-    ["M9", 52.80, 119.97], ["M9", 52.80, 157.97], ["M9", 52.80, 163.97], ["M9", 52.80, 169.97],
-    ["M9", 152.80, 7.97], ["M9", 152.80, 13.97], ["M9", 152.80, 19.97], ["M9", 152.80, 57.97],
-    ["M9", 152.80, 63.97], ["M9", 152.80, 69.97], ["M9", 152.80, 107.97], ["M9", 152.80, 113.97],
-    ["M9", 152.80, 119.97], ["M9", 152.80, 157.97], ["M9", 152.80, 163.97], ["M9", 152.80, 169.97],
-    ["M9", 252.80, 7.97], ["M9", 252.80, 13.97], ["M9", 252.80, 19.97], ["M9", 252.80, 57.97],
-    ["M9", 252.80, 63.97], ["M9", 252.80, 69.97], ["M9", 252.80, 107.97], ["M9", 252.80, 113.97],
-    ["M9", 252.80, 119.97], ["M9", 252.80, 157.97], ["M9", 252.80, 163.97], ["M9", 252.80, 169.97],
-    ["M9", 352.80, 7.97], ["M9", 352.80, 13.97], ["M9", 352.80, 19.97], ["M9", 352.80, 57.97],
-    ["M9", 352.80, 63.97], ["M9", 352.80, 69.97], ["M9", 352.80, 107.97], ["M9", 352.80, 113.97],
-    ["M9", 352.80, 119.97], ["M9", 352.80, 157.97], ["M9", 352.80, 163.97], ["M9", 352.80, 169.97],
-]
+macro_mw.cbd_counter = 22.8
+macro_mw.cbd_rank = 9.7
 
 # Hardened partitions
 [[macro]]

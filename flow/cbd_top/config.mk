@@ -13,7 +13,10 @@ COUNTER_VIEWS ?= $(PROJECT)/build/cbd_counter/$(TOP_VIEWS)
 RANK_VIEWS ?= $(PROJECT)/build/cbd_rank/$(TOP_VIEWS)
 export ADDITIONAL_LEFS = $(COUNTER_VIEWS)/cbd_counter.lef $(RANK_VIEWS)/cbd_rank.lef
 export ADDITIONAL_LIBS = $(COUNTER_VIEWS)/cbd_counter_slow.lib $(RANK_VIEWS)/cbd_rank_slow.lib
-export ADDITIONAL_GDS = $(PROJECT)/build/cbd_counter/final.gds $(PROJECT)/build/cbd_rank/final.gds
+# The merge adds the shapes of same-named cells together, and pdngen names a
+# via after its cuts only, so the partitions' layouts come with their via
+# cells renamed (rules.mk).
+export ADDITIONAL_GDS = $(PROJECT)/build/cbd_top/parts/cbd_counter.gds $(PROJECT)/build/cbd_top/parts/cbd_rank.gds
 
 # Synthesis
 # The partitions are read as Liberty cells only, so they stay black boxes.
@@ -50,11 +53,16 @@ export TOP_CHANNEL = 12.0
 export TOP_SPINE = 20.0
 export TOP_UTILIZATION = 40
 export MACRO_PLACE_HALO = 1.0 1.0
-export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 1.0
+# Rows stop outside the 2 um halo of the partitions' grid, which has no M5
+# strap to feed them. Run T3 had rows 1 um from the partitions whose rails
+# were fed only from the channels (7% of drop at the west edge with no load).
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(FLOW)/cbd_top/pdn.tcl
 export POST_PDN_TCL = $(FLOW)/cbd_top/pdn_check.tcl
 export BUMP_PITCH = 50.0
+# The grid build checks the sign-off bump list against the grid it made
+export BUMP_LIST ?= $(PROJECT)/signoff/cbd_top.bumps.toml
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -68,6 +76,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW)/lib/place_repair.tcl
 # of their views.
 include $(FLOW)/lib/clock_tree.mk
 export CBD_MAX_BUFFER_PERCENT = 50
+# Run T3 clocked the descriptor output registers up to 51 ps ahead of the mean
+# arrival at the slow corner (u_through.desc_out_data[113] at 549.7 ps, mean
+# 601.0 ps, 75 of 333 port registers over the 47 ps window), so each of their
+# leaf nets gets one more buffer.
+export CBD_LATE_REGISTERS = u_through.desc_out_data*:1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/lib/grt_pre.tcl
 
 # Routing and final report

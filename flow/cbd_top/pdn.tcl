@@ -7,25 +7,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump sites
-# The sites form a grid of BUMP_PITCH centred on the die, with every 16 um pad
-# inside it and an even number of columns, VDD and VSS alternating from the
-# west. Each column gets an M9 strap of its net.
+# A checkerboard of BUMP_PITCH centred on the die, with every 16 um pad inside
+# it and VDD in the south-west corner. pdn_check.tcl prints the sites once the
+# grid is built, with the M9 wires under each pad.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {double([$die dx]) / $dbu}]
 set height [expr {double([$die dy]) / $dbu}]
 set bump_pitch $::env(BUMP_PITCH)
-set pad 16.0
-set columns [expr {int(($width - $pad) / $bump_pitch) + 1}]
-set columns [expr {$columns - $columns % 2}]
-set rows [expr {int(($height - $pad) / $bump_pitch) + 1}]
+set ::bump_pad 16.0
+set columns [expr {int(($width - $::bump_pad) / $bump_pitch) + 1}]
+set rows [expr {int(($height - $::bump_pad) / $bump_pitch) + 1}]
 set first_column [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
 set first_row [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
+set ::bump_sites {}
 for {set i 0} {$i < $columns} {incr i} {
-  set net [expr {$i % 2 ? "VSS" : "VDD"}]
   for {set j 0} {$j < $rows} {incr j} {
-    puts [format "Bump site %s x %.2f y %.2f" $net \
+    lappend ::bump_sites [list [expr {($i + $j) % 2 ? "VSS" : "VDD"}] \
       [expr {$first_column + $i * $bump_pitch}] [expr {$first_row + $j * $bump_pitch}]]
   }
 }
@@ -39,10 +38,27 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-set strap 1.6
-add_pdn_stripe -grid core -layer M9 -width $strap -spacing [expr {$bump_pitch - $strap}] \
-  -pitch [expr {2 * $bump_pitch}] -offset [expr {$first_column - $strap / 2}]
+
+# M8 and M9 mesh
+# Both layers carry only supply, VDD and VSS straps alternating. The deck wants
+# 1 um between long edges and allows at most 2 um of width, so the mesh is as
+# dense as that lets it be. M8 repeats with the M6 rails, and its VDD straps
+# (centred 2.0 um above a multiple of 5.4 um) lie over the partitions' VDD pins,
+# so that the M7 run between the via stacks is short. M9 has eight pairs of
+# straps a bump pitch, so that every pad has two whole straps of each net under
+# it. pdngen centres the first strap at the offset.
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set m8_pitch 5.4
+set m8_width 1.7
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset [expr {fmod(2.0 - $core_y + $m8_pitch, $m8_pitch)}] -starts_with POWER
+set m9_pitch [expr {$bump_pitch / 8}]
+set m9_width 2.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset [expr {fmod($first_column + $m9_pitch / 4 - $core_x, $m9_pitch)}] -starts_with POWER
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -22,6 +22,15 @@ $(COUNTER_VIEWS)/cbd_counter.lef:
 $(RANK_VIEWS)/cbd_rank.lef:
 	$(MAKE) --no-print-directory $(TOP_VIEWS)-cbd_rank
 
+# Partition layouts for the merge, each with its own via names
+top_gds = $(foreach level,$(LEVELS),$(CURDIR)/build/cbd_top/parts/$(level).gds)
+
+final-cbd_top: $(top_gds)
+
+$(CURDIR)/build/cbd_top/parts/%.gds: build/%/final.gds $(FLOW_LIB)/gds_prefix.py
+	mkdir -p $(@D)
+	klayout -b -r $(FLOW_LIB)/gds_prefix.py -rd source=$(CURDIR)/$< -rd target=$@
+
 # Placement gate, supplies of every partition instance included
 check-place-cbd_top:
 	$(call orfs,cbd_top) run RUN_SCRIPT=$(FLOW_LIB)/check_place.tcl RUN_LOG_NAME_STEM=check_place

@@ -13,3 +13,7 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # worse than the block alone.
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 5
+
+# Hold margin of the timing ECO after routing, in ps, on extracted parasitics
+export ECO_HOLD_MARGIN = 6
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L

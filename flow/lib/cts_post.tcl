@@ -95,6 +95,28 @@ if {[info exists ::env(CBD_LATE_GATES)]} {
   }
 }
 
+# Late port registers
+# Port registers that come out well ahead of the mean arrival
+# (CBD_LATE_REGISTERS, instance pattern and buffer count) get buffers of their
+# own ahead of their clock pins, one for each leaf net that they share.
+if {[info exists ::env(CBD_LATE_REGISTERS)]} {
+  foreach entry $::env(CBD_LATE_REGISTERS) {
+    lassign [split $entry :] pattern count
+    set leaves {}
+    foreach pin [get_pins -of_objects [get_cells $pattern] -filter "name == CLK"] {
+      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {leaf pins} $leaves {
+      set name [string map {. _ / _ [ _ ] _ $ _} $leaf]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+          -buffer_name clkbuf_late_${i}_$name -net_name clknet_late_${i}_$name
+      }
+    }
+    puts "cts_post: [dict size $leaves] leaf nets of $pattern made later by $count buffers"
+  }
+}
+
 # Constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(CBD_SDC)

@@ -1,26 +1,6 @@
 # Flat timing of cbd_top with the partitions' own netlists, one corner and mode per session
 
-proc fail_session {message} {
-  puts "ERROR $message"
-  exit 1
-}
-
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail_session "$name is not set"
-  }
-  return $default
-}
-
-proc need_file {path} {
-  if {![file readable $path]} {
-    fail_session "missing file $path"
-  }
-  return $path
-}
+source [file join [file dirname [info script]] .. session.tcl]
 
 set corner [setting FLAT_CORNER]
 set mode [setting FLAT_MODE]
