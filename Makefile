@@ -86,10 +86,12 @@ cts-%: place-%
 route-%: cts-%
 	$(call orfs,$*) $(POST_PLACE) route
 
-# Timing ECO on the routed database, once for each route: repair on the
-# extracted parasitics (flow/lib/eco.tcl), then detailed routing
-# (flow/lib/eco_route.tcl). A pin that the router finds without access point
-# (DRT-1231) has its net routed again in the next attempt.
+# Timing ECO on the routed database, on demand and once for each route:
+# repair on the extracted parasitics (flow/lib/eco.tcl), then detailed
+# routing (flow/lib/eco_route.tcl). A pin that the router finds without access
+# point (DRT-1231) has its net routed again in the next attempt. The stage is
+# not part of the build yet, since its routing has not converged on any level
+# (runs/closure.rst).
 eco-%: route-%
 	if [ ! build/$*/results/5_route.eco -nt build/$*/results/5_3_fillcell.odb ]; then \
 	  rm -f build/$*/results/5_4_eco_placed.odb build/$*/results/5_5_eco_unroute.txt; \
@@ -108,7 +110,7 @@ eco-%: route-%
 	fi
 	grep -h '^eco' build/$*/logs/5_4_eco.log build/$*/logs/5_5_eco_route_*.log 2>/dev/null || true
 
-final-%: eco-%
+final-%: route-%
 	$(call orfs,$*) $(POST_PLACE) finish
 
 # Routed database, GDS, netlist, parasitics and constraints under the names

@@ -76,6 +76,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW)/lib/place_repair.tcl
 # of their views.
 include $(FLOW)/lib/clock_tree.mk
 export CBD_MAX_BUFFER_PERCENT = 50
+# Run T3 repaired hold to 12 ps in the flow and still missed it by 20 ps at
+# sign-off, on scan-in pins whose launching register sits in a branch about
+# 130 ps earlier, so the top repairs hold to 30 ps.
+export HOLD_SLACK_MARGIN = 30
 # Run T3 clocked the descriptor output registers up to 51 ps ahead of the mean
 # arrival at the slow corner (u_through.desc_out_data[113] at 549.7 ps, mean
 # 601.0 ps, 75 of 333 port registers over the 47 ps window), so each of their

@@ -31,21 +31,6 @@ if {[file exists $unroute]} {
   close $stream
 }
 
-# The router routes every net that has guides, so the nets that kept their
-# wires lose theirs and only the nets without wires are routed.
-set open 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  } else {
-    incr open
-  }
-}
-puts "eco_route: $open nets to route"
-
 # Detailed routing with the stock stage's settings
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty dbProcessNode]} {
