@@ -17,7 +17,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 CONFIG = $(or $(CHECK_CONFIG),$(CURDIR)/flow/$(1)/config.mk)
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own makefile writes some results as side effects of others, so
+# it always runs one step at a time, also under make -j.
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(call CONFIG,$(1)) \
 	WORK_HOME=$(CURDIR)/build/$(1) \
 	RESULTS_DIR=$(CURDIR)/build/$(1)/results \
