@@ -143,19 +143,23 @@ picture-%: handoff-%
 	  klayout -zz -r $(FLOW_LIB)/layout_image.py
 
 # Full sign-off of a level, after its layout
+# SIGNOFF_ARGS = --record renews runs/signoff.csv after a change that moves
+# the main figures.
 signoff-%:
-	signoff run signoff/$*.toml --out build/signoff/$*
+	signoff run signoff/$*.toml --out build/signoff/$* $(SIGNOFF_ARGS)
 
 # Every level from the RTL to GDS, the project's own checks and the full
 # sign-off of each level, then the own checks that read the top's sign-off
-# results. A failing step does not stop the others.
+# results. A failing step does not stop the others. The top's sign-off
+# follows the partitions', whose reports its levels check reads.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory views-cbd_counter views-cbd_rank
 	$(MAKE) --no-print-directory -k picture-cbd_counter picture-cbd_rank handoff-cbd_top picture-cbd_top; \
 	status=$$?; \
 	$(MAKE) --no-print-directory -k gatesim flat-sta targets || status=1; \
-	$(MAKE) --no-print-directory -k signoff-cbd_counter signoff-cbd_rank signoff-cbd_top || status=1; \
+	$(MAKE) --no-print-directory -k signoff-cbd_counter signoff-cbd_rank || status=1; \
+	$(MAKE) --no-print-directory signoff-cbd_top || status=1; \
 	$(MAKE) --no-print-directory -k ir-top ir-bad nested-pins nested-pins-bad || status=1; \
 	exit $$status
 

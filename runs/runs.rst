@@ -169,6 +169,24 @@ the working tree ahead of the commit named, with the settings that
      - 0, 0
      - 0.31%
      - 48,868
+   * - R4
+     - 13a3d5e to 964bf8f
+     - ``cbd_counter``
+     - PASS
+     - +4.0 / +2,268
+     - +4.0
+     - 0, 0
+     - 0.73%
+     - 8,548
+   * - K3
+     - 13a3d5e to 964bf8f
+     - ``cbd_rank``
+     - OPEN (setup, hold, port skew pending)
+     - -4.5 / +2,260
+     - -5.5
+     - 0, 0
+     - 0.31%
+     - 48,868
    * - T3
      - 1602d1b
      - ``cbd_top``
