@@ -117,7 +117,7 @@ and run R3 passed every check. Its record was then written to
    * - Coverage, mutants
      - 100% lines and branches, 29/30 and 19/20
 
-The picture ``cbd_counter_routed.png`` is the routed counter.
+The picture ``cbd_counter_routed.png`` is the routed counter, now from run R4.
 
 Rank
 ----
@@ -182,7 +182,7 @@ run.
 The routed rank holds 7,127 hold buffers (``hold*`` in ``final.v``),
 because gated branches of different depth leave its registers up to 100 ps
 apart. They are most of the 6,900 cells that it gained from synthesis to
-routing. The picture ``cbd_rank_routed.png`` is the routed rank.
+routing. The picture ``cbd_rank_routed.png`` is the routed rank, now from run K3.
 
 Top
 ---

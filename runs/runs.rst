@@ -169,12 +169,21 @@ the working tree ahead of the commit named, with the settings that
      - 0, 0
      - 0.31%
      - 48,868
+   * - T3
+     - 1602d1b
+     - ``cbd_top``
+     - FAIL (slack, clocks, IR, DRC, LVS, levels; pending)
+     - +20.8 / +5,429
+     - -20.0 at SS, -9.4 at FF
+     - 0, 28,515 markers
+     - 29.1% VDD
+     - 22,725
    * - R4
      - 13a3d5e to 964bf8f
      - ``cbd_counter``
      - PASS
-     - +4.0 / +2,268
-     - +4.0
+     - +4.1 / +2,268
+     - +3.9
      - 0, 0
      - 0.73%
      - 8,548
@@ -187,15 +196,15 @@ the working tree ahead of the commit named, with the settings that
      - 0, 0
      - 0.31%
      - 48,868
-   * - T3
-     - 1602d1b
+   * - T4
+     - 964bf8f, dd1168a
      - ``cbd_top``
-     - FAIL (slack, clocks, IR, DRC, LVS, levels; pending)
-     - +20.8 / +5,429
-     - -20.0 at SS, -9.4 at FF
-     - 0, 28,515 markers
-     - 29.1% VDD
-     - 22,725
+     - see ``closure.rst``
+     - +7.0 / see ``closure.rst``
+     - +7.7
+     - 0, 353 M4.W.3 markers
+     - 3.51% VDD
+     - 32,881
 
 Records
 -------
@@ -208,5 +217,9 @@ Records
   layout pictures ``cbd_counter_placed.png``, ``cbd_rank_placed.png`` and
   ``cbd_top_placed.png`` (from run P48s).
 * ``routing.rst``: the clock trees, routing and full sign-off of every level
-  in the first pass, with the pictures ``cbd_counter_routed.png``,
-  ``cbd_rank_routed.png`` and ``cbd_top_routed.png``.
+  in the first pass.
+* ``closure.rst``: the top's grid, the merge of the partitions' layouts, the
+  port skew and hold at the top, the ECO stage, and the rebuild of every
+  level from an empty build (runs R4, K3 and T4), with the pictures
+  ``cbd_counter_routed.png``, ``cbd_rank_routed.png`` and
+  ``cbd_top_routed.png`` of those runs.
