@@ -185,7 +185,10 @@ boundaries +41.5 ps) and misses hold by 1.5 ps at FF inside a partition; it
 missed by 20.3 ps and 14.2 ps before. The targets check passes, with 115,941
 cells in the block.
 
-T4 leaves these items, each in ``signoff/pending``:
+The top's run of T4 with the final pending list ended ``SIGNOFF OPEN cbd_top
+(not signed off): 23 passed; open: ir, drc, clocks, electrical, levels``.
+Shift setup is +5,432 ps at SS. T4 leaves these items, each in
+``signoff/pending``:
 
 ::
 

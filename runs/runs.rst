@@ -199,8 +199,8 @@ the working tree ahead of the commit named, with the settings that
    * - T4
      - 964bf8f, dd1168a
      - ``cbd_top``
-     - see ``closure.rst``
-     - +7.0 / see ``closure.rst``
+     - OPEN (IR and DRC 'tool:', clocks, slew, levels; pending)
+     - +7.0 / +5,432
      - +7.7
      - 0, 353 M4.W.3 markers
      - 3.51% VDD

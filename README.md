@@ -52,7 +52,7 @@ typical-only views is an estimate.
 | Coverage | 90% of lines and branches | 100% and 100% in the counter and the rank; the top's coverage check passes | R4, K3, T4 |
 | Mutants | 26 of 30 and 14 of 20 | counter 29/30 and 19/20, rank 30/30 and 20/20, top 29/30 and 16/20 | R3, K2, and a mutants-only run at c81e559 |
 | Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins | scan shift and reset pass at every level; targets pass; flat timing passes at SS and fails hold by 1.5 ps at FF (func); `ir-top` and `nested-pins` pass; every bad-input rule fails as it must | `make signoff` at 964bf8f |
-| Sign-off | SIGNOFF PASS at every level | counter PASS; rank OPEN (setup, hold, port skew); top: see the runs table | R4, K3, T4 |
+| Sign-off | SIGNOFF PASS at every level | counter PASS; rank OPEN (setup, hold, port skew); top OPEN (IR and DRC with 'tool:' rows, clock slew and port skew, slew, levels) | R4, K3, T4 |
 
 ## What is closed and what is open
 
@@ -124,7 +124,7 @@ only its `SIGNOFF PASS` counts as signed off.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage and mutant checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took 17 minutes and ended `12 passed, 0 failed` at commit 1602d1b. The layout and the full sign-off are not in CI; they take about three hours on 12 threads.
+The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage and mutant checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took about 20 minutes and ended `12 passed, 0 failed` at commit fff7d28. The layout and the full sign-off are not in CI; they take about three and a half hours.
 
 Each level is built stage by stage under `build/<level>/`. `make signoff`
 chains every stage from a clean checkout to GDS, then the project's own checks
