@@ -18,5 +18,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../lib/partition.mk
 # tree, clocked ahead of the registers that write them.
 export CBD_MACRO_TAP = tree
 # Run K1 clocked the command register 76 ps ahead of the registers' mean
-# arrival, and its cmd_ready select missed setup by 41 ps.
-export CBD_LATE_GATES = u_list.u_command_gate.u_icg:2
+# arrival, and its cmd_ready select missed setup by 41 ps. Two buffers (K2)
+# took the miss to 4.5 ps, about 18 ps a buffer, so a third gives the select
+# its budget and brings the 65 command port registers nearer the mean.
+export CBD_LATE_GATES = u_list.u_command_gate.u_icg:3
