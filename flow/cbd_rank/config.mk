@@ -18,7 +18,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../lib/partition.mk
 # tree, clocked ahead of the registers that write them.
 export CBD_MACRO_TAP = tree
 # Run K1 clocked the command register 76 ps ahead of the registers' mean
-# arrival, and its cmd_ready select missed setup by 41 ps. Two buffers (K2)
-# took the miss to 4.5 ps, about 18 ps a buffer, so a third gives the select
-# its budget and brings the 65 command port registers nearer the mean.
-export CBD_LATE_GATES = u_list.u_command_gate.u_icg:3
+# arrival, and its cmd_ready select missed setup by 41 ps.
+export CBD_LATE_GATES = u_list.u_command_gate.u_icg:2
+
+# Routing
+# A third buffer on the command gate took the command register's hold at the
+# fast corner below zero, since the select's window is only a few ps wide.
+# The misses that repair_timing leaves after global routing are repaired by
+# hand (grt_post.tcl) before detailed routing.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW)/lib/grt_post.tcl
+export CBD_GRT_HOLD_MARGIN = 8

@@ -53,99 +53,23 @@ foreach net [$block getNets] {
 # Repair on the extracted parasitics
 # repair_timing crashes on a routed database read into a new session (its
 # buffering asks for global routes that the session never built), so the
-# repair is done here by hand: a faster threshold voltage for the cells of
-# each failing setup path, and a delay buffer ahead of each failing hold
-# endpoint. Fillers come out first so that new cells find room; they go
-# back after routing.
+# repair is done by hand (repair_paths.tcl). Fillers come out first so that
+# new cells find room; they go back after routing.
+source [file join $::env(FLOW_LIB) repair_paths.tcl]
 remove_fillers
 global_route -start_incremental
 
-proc cbd_faster {master} {
-  set name [$master getName]
-  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
-    return ""
-  }
-  return [[ord::get_db] findMaster $faster]
-}
-
-set swapped 0
-for {set round 0} {$round < 200} {incr round} {
-  set worst [worst_slack -max]
-  if {$worst >= $setup_margin} {
-    break
-  }
-  set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
-  set pins {}
-  foreach point [get_property $path points] {
-    lappend pins [get_property $point pin]
-  }
-  set changed 0
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set faster [cbd_faster [$inst getMaster]]
-    if {$faster eq "" || [$inst isFixed]} {
-      continue
-    }
-    set master [$inst getMaster]
-    replace_cell [$pin instance] [lindex [get_lib_cells [$faster getName]] 0]
-    if {[worst_slack -max] > $worst} {
-      incr swapped
-      set changed 1
-      break
-    }
-    replace_cell [$pin instance] [lindex [get_lib_cells [$master getName]] 0]
-  }
-  if {!$changed} {
-    break
-  }
-}
+set swapped [cbd_repair_setup $setup_margin]
 puts "eco: $swapped cells made faster"
 
-set hold_buffer [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)]
+# A BUFx2 with its wire adds about 45 ps at the slow corner.
 set inserted 0
 for {set round 0} {$round < 6} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
-    -group_path_count 10000 -endpoint_path_count 1]
-  if {![llength $ends]} {
+  set added [cbd_repair_hold $hold_margin $setup_margin 45 $::env(ECO_HOLD_BUFFER) eco_hold]
+  if {![llength $added]} {
     break
   }
-  # Endpoints first: edits invalidate the paths found.
-  set targets {}
-  foreach path $ends {
-    lappend targets [get_property $path endpoint]
-  }
-  set iterms {}
-  foreach pin $targets {
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set setup_path [lindex [find_timing_paths -path_delay max -to $pin] 0]
-    if {$setup_path ne "" && [get_property $setup_path slack] < 30} {
-      continue
-    }
-    lappend iterms [sta::sta_to_db_pin $pin]
-  }
-  if {![llength $iterms]} {
-    break
-  }
-
-  foreach iterm $iterms {
-    set net [$iterm getNet]
-    lassign [$iterm getAvgXY] found x y
-    set buffer [odb::dbInst_create $block $hold_buffer eco_hold_$inserted]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set buffered [odb::dbNet_create $block eco_hold_net_$inserted]
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-    $iterm connect $buffered
-    incr inserted
-  }
+  incr inserted [llength $added]
 }
 puts "eco: $inserted hold buffers"
 report_worst_slack -max

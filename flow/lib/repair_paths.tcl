@@ -1,0 +1,117 @@
+# Repair by hand on the parasitics loaded, for the paths that repair_timing leaves
+# repair_timing gives up on an endpoint whose whole margin it can't reach
+# (RSZ-0062, RSZ-0064), even where a smaller fix would fit. These procs take
+# each remaining setup path to SLVT cell by cell, and give each remaining hold
+# endpoint a delay buffer where its setup slack can pay for one.
+
+proc cbd_faster {master} {
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+    return ""
+  }
+  return [[ord::get_db] findMaster $faster]
+}
+
+# Faster cells along the worst setup path while that gains slack
+proc cbd_repair_setup {margin} {
+  set swapped 0
+  for {set round 0} {$round < 200} {incr round} {
+    set worst [worst_slack -max]
+    if {$worst >= $margin} {
+      break
+    }
+    # Pins first, since a swap invalidates the path.
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+    set changed 0
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set faster [cbd_faster [$inst getMaster]]
+      if {$faster eq "" || [$inst isFixed]} {
+        continue
+      }
+      set master [$inst getMaster]
+      replace_cell [$pin instance] [lindex [get_lib_cells [$faster getName]] 0]
+      if {[worst_slack -max] > $worst} {
+        incr swapped
+        set changed 1
+        break
+      }
+      replace_cell [$pin instance] [lindex [get_lib_cells [$master getName]] 0]
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $swapped
+}
+
+# One delay buffer ahead of each hold endpoint below the margin whose setup
+# slack stays above setup_margin with the buffer's slow-corner delay taken
+# off (buffer_cost). Returns the buffers added; the caller legalizes and
+# routes them before the next round.
+proc cbd_repair_hold {margin setup_margin buffer_cost buffer_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_name]
+  # Endpoints first, since the next search frees the paths found.
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin \
+    -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $path endpoint]
+  }
+  set iterms {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set setup_path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+    if {$setup_path ne "" && [get_property $setup_path slack] < $setup_margin + $buffer_cost} {
+      continue
+    }
+    lappend iterms [sta::sta_to_db_pin $pin]
+  }
+
+  set added {}
+  foreach iterm $iterms {
+    set count [llength [$block getInsts]]
+    set name ${prefix}_[$iterm getId]_$count
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $iterm connect $buffered
+    lappend added $buffer
+  }
+  return $added
+}
+
+# Legal places for new cells, with every other cell held where it is
+proc cbd_place_new {cells} {
+  set new {}
+  foreach cell $cells {
+    dict set new [$cell getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
