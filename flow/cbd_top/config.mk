@@ -70,6 +70,10 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW)/cbd_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW)/lib/place_repair.tcl
+# Run T4 left 23 scan-enable pins of the match table's clock gates at 325 ps of
+# slew after routing, against Liberty's 320 ps, so repair keeps 10% below the
+# limit.
+export SLEW_MARGIN = 10
 
 # Clock tree
 # The tree builder balances the partitions' clock pins by the insertion delay
@@ -85,6 +89,10 @@ export HOLD_SLACK_MARGIN = 30
 # 601.0 ps, 75 of 333 port registers over the 47 ps window), so each of their
 # leaf nets gets one more buffer.
 export CBD_LATE_REGISTERS = u_through.desc_out_data*:1
+# Run T4 hung u_reset.u_sync.stage1 on a branch net 25 um from its other
+# loads (79.8 ps of clock slew at TT), so registers on branch nets get a leaf
+# buffer of their own.
+export CBD_BRANCH_SINK_BUFFER = BUFx4_ASAP7_75t_L
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/lib/grt_pre.tcl
 
 # Routing and final report

@@ -16,6 +16,19 @@ proc clock_port {iterm} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# Whether a clock gate lies between a clock pin and its port
+proc behind_gate {iterm} {
+  set net [$iterm getNet]
+  while {![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # Flops in columns from east to west (or back), alternately up and down
 proc serpentine {flops band westward} {
   set columns {}
@@ -77,10 +90,31 @@ set chains [dict create \
   22 [loop_order $ring_flops $band]]
 
 dict for {index chain} $chains {
+  # A chain's ends are port registers. Run T4 took the head of chain 20 from a
+  # gated branch 53 ps after the mean clock arrival, so both ends come from
+  # the flops nearest them that the tree clocks without a gate.
+  set first 0
+  while {$first < [llength $chain] - 1 && [behind_gate [[lindex $chain $first] findITerm CLK]]} {
+    incr first
+  }
+  if {$first == [llength $chain] - 1} {
+    set first 0
+  }
+  set chain [concat [list [lindex $chain $first]] [lreplace $chain $first $first]]
+
   # A synchronizer's first stage may go metastable in functional mode, so it
   # never drives the scan output directly.
   set last [llength $chain]
-  while {[regexp {\.stage1\y} [[lindex $chain [incr last -1]] getName]]} {}
+  while {[incr last -1] > 0} {
+    set flop [lindex $chain $last]
+    if {![regexp {\.stage1\y} [$flop getName]] && ![behind_gate [$flop findITerm CLK]]} {
+      break
+    }
+  }
+  if {$last == 0} {
+    set last [llength $chain]
+    while {[regexp {\.stage1\y} [[lindex $chain [incr last -1]] getName]]} {}
+  }
   set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
   # The port buffer sits beside the last flop, because the scan pins are far

@@ -79,6 +79,44 @@ dict for {key pins} $memories {
   puts "cts_post: $inst_name on [$net getName], beside [$best getName] [expr {$best_distance / $micron}] um away"
 }
 
+# Registers on branch nets
+# The builder can hang a far register straight on a branch net among the leaf
+# buffers. Run T4 clocked u_reset.u_sync.stage1 so, 25 um from the branch's
+# other loads, at 79.8 ps of slew at TT. With CBD_BRANCH_SINK_BUFFER each such
+# register gets a buffer of its own.
+if {[info exists ::env(CBD_BRANCH_SINK_BUFFER)]} {
+  set branch_sinks {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(clkbuf|delaybuf)_} [[$driver getInst] getName]]} {
+      continue
+    }
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match clkbuf_* [$inst getName]]} {
+        incr buffers
+      } elseif {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+        lappend sinks [$inst getName]
+      }
+    }
+    if {$buffers > 0} {
+      lappend branch_sinks {*}$sinks
+    }
+  }
+  set index 0
+  foreach name $branch_sinks {
+    insert_buffer -buffer_cell $::env(CBD_BRANCH_SINK_BUFFER) -load_pins [get_pins $name/CLK] \
+      -buffer_name clkbuf_branch_$index -net_name clknet_branch_$index
+    puts "cts_post: $name on a buffer of its own"
+    incr index
+  }
+}
+
 # Late clock gates
 # A gated branch whose registers come out well ahead of the mean arrival
 # (CBD_LATE_GATES, gate instance and buffer count) gets buffers ahead of its
