@@ -28,3 +28,10 @@ export CBD_LATE_GATES = u_list.u_command_gate.u_icg:2
 # hand (grt_post.tcl) before detailed routing.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW)/lib/grt_post.tcl
 export CBD_GRT_HOLD_MARGIN = 8
+
+# Final report
+# Runs K2 and K3 clocked the link register of lane 2 at 47.6 ps after the port
+# registers' mean arrival, 0.45 ps outside the window, so its leaf buffer is
+# SLVT.
+export PRE_FINAL_REPORT_TCL = $(FLOW)/lib/clock_leaf_vt.tcl
+export CBD_FAST_CLOCK_SINKS = lane\[2\].u_lane.link_last_q*
