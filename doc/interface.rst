@@ -477,9 +477,10 @@ Counter partition ports
      - Scan chain outputs
 
 While ``cfg_valid`` is low the partition counts nothing, and the settings of
-its active bank follow ``cfg_prefix_len`` and ``cfg_seed``. Once ``cfg_valid``
-is high, it samples them only in the ``win_end`` cycle, for the bank that
-becomes active. The top raises ``cfg_valid`` when all five partitions have
+its active bank follow ``cfg_prefix_len`` and ``cfg_seed``. They follow them in
+the first cycle that ``cfg_valid`` is high as well, so that a working copy
+loaded at the same edge still sets the first window. After that the partition
+samples them only in the ``win_end`` cycle, for the bank that becomes active. The top raises ``cfg_valid`` when all five partitions have
 finished their clear and the working copy has been loaded, and the first
 window starts in that cycle. Each descriptor is masked and hashed with the settings of the bank
 that it is counted in, so a change of the working copy never touches a
@@ -645,6 +646,41 @@ With ``cmd_ready`` high, the last command of a window is accepted within
 1,100 + ``LIST_DEPTH`` cycles of ``win_end``, even when all 1,024 buckets are
 candidates.
 
+ACL-drop revision
+-----------------
+
+The block ships in two revisions, which differ only in how a counter placement
+counts a descriptor. The base revision never reads the class byte. In the
+ACL-drop revision, bit 7 of the class byte (descriptor bit 87) is the upstream
+ACL drop bit, and it gates the byte length that the descriptor adds to its
+bucket.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class byte bit 7
+     - Byte count
+     - Prefix key
+     - Host register *index*
+   * - 0
+     - Adds the byte length, saturating
+     - Set to the prefix
+     - Set to the larger of its value and *rank*
+   * - 1
+     - Unchanged
+     - Set to the prefix
+     - Set to the larger of its value and *rank*
+
+In the base revision every descriptor is counted as in the first row. Bits
+[6:0] of the class byte are not read in either revision, and everything else
+at the ports is the same in both.
+
+A bucket whose descriptors all have the bit set is swept with a byte count of
+0, while its harmonic sum and zero count follow its hosts as usual. Its excess
+is therefore 0, so it becomes a candidate only when ``EXCESS_THRESHOLD`` is 0
+and its host test passes, and it is then sent after every candidate with a
+larger excess.
+
 Where requests meet
 -------------------
 
@@ -659,6 +695,10 @@ Where requests meet
        forward path.
    * - Two descriptors to one bucket two cycles apart
      - Both are counted; the second reads the first's result from the macro.
+   * - Two descriptors to one bucket in consecutive cycles, one with the
+       drop bit set (ACL-drop revision)
+     - Both write the key and host registers, and the count gains only the
+       bytes of the one whose bit is clear, whichever of the two comes first.
    * - An idle cycle between two descriptors, whatever its data
      - Nothing is counted for the idle cycle.
    * - ``win_end`` while descriptors of the closing window are in the

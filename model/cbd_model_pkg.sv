@@ -29,6 +29,11 @@ package cbd_model_pkg;
 
   localparam longint unsigned ESTIMATE_NUMERATOR = 64'd11_291_066;
 
+  // The ACL-drop revision counts no bytes for a descriptor whose class byte has bit 7 set
+  typedef enum bit {REVISION_BASE, REVISION_ACL_DROP} cbd_revision_t;
+
+  localparam int ACL_DROP_BIT = 7;
+
   // One register image of the configuration, as stored
   typedef struct packed {
     bit [31:0] window_length;
@@ -628,6 +633,7 @@ package cbd_model_pkg;
   // The whole block: counters, rank and the three configuration copies
   class cbd_model;
     int                list_depth;
+    cbd_revision_t     revision;
     cbd_counter_model  counter [4];
     cbd_rank_model     rank;
     cbd_sorted_list    list;
@@ -637,8 +643,9 @@ package cbd_model_pkg;
     bit                working_loaded;
     int                windows_ended;
 
-    function new(int depth);
+    function new(int depth, cbd_revision_t design_revision);
       list_depth = depth;
+      revision = design_revision;
       for (int p = 0; p < 4; p++) begin
         counter[p] = new();
       end
@@ -674,12 +681,18 @@ package cbd_model_pkg;
       end
     endfunction
 
-    function void count(bit [31:0] destination, bit [15:0] length);
+    // A dropped descriptor adds zero bytes, and its key and host registers are written as usual
+    function void count(bit [31:0] destination, bit [15:0] length, bit [7:0] class_byte);
+      bit [15:0] counted;
       if (!working_loaded) begin
         return;
       end
+      counted = length;
+      if (revision == REVISION_ACL_DROP && class_byte[ACL_DROP_BIT]) begin
+        counted = 16'h0;
+      end
       for (int p = 0; p < 4; p++) begin
-        counter[p].count(destination, length);
+        counter[p].count(destination, counted);
       end
     endfunction
 

@@ -153,6 +153,7 @@ module cbd_tb;
 
   // Reference state
 
+  cbd_revision_t     revision = REVISION_BASE;
   cbd_model          model;
   cbd_match_table    table_model;
   cbd_match_table    policer_model;
@@ -203,7 +204,8 @@ module cbd_tb;
   int unsigned valid_percent = 100;
   int unsigned probe_percent = 10;
   bit          idle_held = 1'b0;
-  bit [47:0]   schedule [longint];
+  int unsigned drop_percent = 10;
+  bit [48:0]   schedule [longint];
 
   // Full-rate measurement
   longint rate_from = NEVER;
@@ -289,12 +291,15 @@ module cbd_tb;
     return e - edge0;
   endfunction
 
-  function automatic bit [127:0] descriptor(bit [31:0] destination, bit [15:0] length);
+  // The drop bit is set in drop_share percent of the descriptors
+  function automatic bit [127:0] descriptor(bit [31:0] destination, bit [15:0] length, int unsigned drop_share);
     bit [127:0] data;
+    bit [31:0]  class_draw;
     data[31:0]   = destination;
     data[63:32]  = $urandom;
     data[79:64]  = length;
-    data[87:80]  = $urandom;
+    class_draw   = $urandom;
+    data[87:80]  = {(class_draw[31:8] % 100) < drop_share, class_draw[6:0]};
     data[127:88] = sequence_number[39:0];
     sequence_number++;
     return data;
@@ -734,6 +739,7 @@ module cbd_tb;
     longint     latency;
     int         k;
     bit [47:0]  pick;
+    int unsigned drop_share;
     bit         send;
     bit [127:0] data;
     flight_t    entry;
@@ -873,19 +879,22 @@ module cbd_tb;
     k = certain_window(e);
     send = 1'b0;
     pick = '0;
+    drop_share = 0;
     if (schedule.exists(e)) begin
       if (k == -1) begin
         fail($sformatf("bench: scheduled descriptor at relative edge %0d falls on an uncertain window edge", rel(e)));
       end
-      pick = schedule[e];
+      pick = schedule[e][47:0];
+      drop_share = schedule[e][48] ? 100 : 0;
       schedule.delete(e);
       send = 1'b1;
     end else if (traffic_enable && k != -1 && sources.size() > 0 && ($urandom % 100) < valid_percent) begin
       pick = (($urandom % 100) < probe_percent) ? pick_probe() : pick_source();
+      drop_share = drop_percent;
       send = 1'b1;
     end
     if (send) begin
-      data = descriptor(pick[47:16], pick[15:0]);
+      data = descriptor(pick[47:16], pick[15:0], drop_share);
       entry.sampled = e;
       entry.data = data;
       entry.drop = (k == -2) ? MUST_DROP : MUST_FLOW;
@@ -895,7 +904,7 @@ module cbd_tb;
       flight.push_back(entry);
       last_valid_data = data;
       if (k >= 1) begin
-        model.count(data[31:0], data[79:64]);
+        model.count(data[31:0], data[79:64], data[87:80]);
       end
     end else if (idle_held) begin
       data = last_valid_data;
@@ -1018,7 +1027,11 @@ module cbd_tb;
     end
     void'($value$plusargs("max_errors=%d", max_errors));
     trace = $test$plusargs("trace");
-    model = new(LIST_DEPTH);
+    if ($test$plusargs("acl_drop")) begin
+      revision = REVISION_ACL_DROP;
+    end
+    $display("revision: %s", revision.name());
+    model = new(LIST_DEPTH, revision);
     table_model = new(LIST_DEPTH);
     policer_model = new(LIST_DEPTH);
     ring_registers = new();

@@ -72,11 +72,11 @@
     valid_percent = percent;
   endtask
 
-  function automatic void schedule_at(longint e, bit [31:0] destination, bit [15:0] length);
+  function automatic void schedule_at(longint e, bit [31:0] destination, bit [15:0] length, bit drop = 1'b0);
     if (schedule.exists(e)) begin
       fail($sformatf("bench: two descriptors scheduled at edge %0d", e));
     end
-    schedule[e] = {destination, length};
+    schedule[e] = {drop, destination, length};
   endfunction
 
   // Ring timing

@@ -1,4 +1,4 @@
-// The twelve runs of cbd_tb, selected by +test=NAME
+// Runs of cbd_tb, selected by +test=NAME
 
   localparam longint GROUP_WAIT = 12000;
 
@@ -533,12 +533,12 @@
 
     // Host limit of every prefix from one window of its traffic
     choose_host_prefixes();
-    plan = new(LIST_DEPTH);
+    plan = new(LIST_DEPTH, revision);
     plan.transfer(c);
     plan.load_after_reset();
     for (int i = 0; i < HOST_PREFIXES; i++) begin
       for (int k = 0; k < host_descriptors(i); k++) begin
-        plan.count(host_destination(i, k), 16'd100);
+        plan.count(host_destination(i, k), 16'd100, 8'h00);
       end
     end
     for (int i = 0; i < HOST_PREFIXES; i++) begin
@@ -583,7 +583,8 @@
     expect_kept(HOST_PREFIXES + 2, 0);
   endtask
 
-  // attack: one bucket, idle gaps, exact thresholds, then a window long enough to saturate
+  // attack: one bucket, idle gaps, exact thresholds, a window long enough to saturate,
+  // then the ACL-drop windows
 
   localparam bit [31:0] ATTACK_PREFIX = 32'h0A14_1E00;
   localparam int        LONG_WINDOW = 70000;
@@ -620,6 +621,255 @@
     return (w >= 8) ? 1 : gaps[k % 6];
   endfunction
 
+  // ACL-drop windows. One prefix takes an attack in consecutive cycles with the drop bit
+  // alternating, one sends only dropped descriptors to more hosts every window, and one
+  // mixes the bit with gaps of one to four. A last window of random traffic drops half.
+  // The model predicts either revision, so the same windows run with and without +acl_drop.
+
+  localparam int DROP_PREFIXES = 3;
+  localparam int ALTERNATING = 0;
+  localparam int DROPPED = 1;
+  localparam int MIXED = 2;
+  localparam int DROP_WINDOWS = 6;
+  localparam int RANDOM_WINDOW = DROP_WINDOWS + 1;
+
+  typedef struct {
+    longint    offset;
+    bit [31:0] destination;
+    bit [15:0] length;
+    bit        drop;
+  } drop_descriptor_t;
+
+  bit [31:0]        drop_base [DROP_PREFIXES];
+  drop_descriptor_t drop_traffic [$];
+  bit [31:0]        drop_excess_threshold [RANDOM_WINDOW + 1];
+  bit [31:0]        drop_host_threshold [RANDOM_WINDOW + 1];
+  int               drop_kept [RANDOM_WINDOW + 1];
+
+  function automatic bit share_bucket(cbd_config_t c, bit [31:0] a, bit [31:0] b);
+    int length;
+    for (int p = 0; p < 4; p++) begin
+      length = config_prefix_length(c, p);
+      if (bucket_of(a, length, config_seed(c, p)) == bucket_of(b, length, config_seed(c, p))) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Prefixes in buckets of their own in every placement, clear of the attack prefix too
+  function automatic void choose_drop_prefixes(cbd_config_t c);
+    bit [31:0] base;
+    bit        clash;
+    for (int i = 0; i < DROP_PREFIXES; i++) begin
+      drop_base[i] = 0;
+      for (int j = 0; j < 256 && drop_base[i] == 0; j++) begin
+        base = {8'd10, 8'(40 + 80 * i + j), 8'(5 * j + 1), 8'h00};
+        clash = share_bucket(c, base, ATTACK_PREFIX);
+        for (int m = 0; m < i; m++) begin
+          if (share_bucket(c, base, drop_base[m])) begin
+            clash = 1'b1;
+          end
+        end
+        if (!clash) begin
+          drop_base[i] = base;
+        end
+      end
+      if (drop_base[i] == 0) begin
+        fail($sformatf("bench: no free buckets for drop prefix %0d", i));
+      end
+    end
+  endfunction
+
+  function automatic void add_drop_descriptor(longint offset, bit [31:0] destination, bit [15:0] length, bit drop);
+    drop_descriptor_t d;
+    d.offset = offset;
+    d.destination = destination;
+    d.length = length;
+    d.drop = drop;
+    drop_traffic.push_back(d);
+  endfunction
+
+  // Traffic of drop window w, as offsets from its start
+  function automatic void build_drop_window(int w);
+    int     gaps [4] = '{2, 3, 1, 4};
+    longint t;
+    drop_traffic.delete();
+
+    // Alternating attack, absent from the first drop window so that its baseline starts at zero
+    if (w >= 2) begin
+      t = 600;
+      for (int k = 0; k < 60 + 4 * w; k++) begin
+        add_drop_descriptor(t, drop_base[ALTERNATING] | (((w * 64 + k) * 37 + 11) & 32'hFF),
+                            16'(20000 + ((w * 64 + k) * 1237) % 20000), (k + w) % 2 == 1);
+        t += 1;
+      end
+    end
+
+    // Dropped only, eight more hosts each window
+    t = 800;
+    for (int k = 0; k < 8 + 8 * w; k++) begin
+      add_drop_descriptor(t, drop_base[DROPPED] | ((k * 53 + 7) & 32'hFF), 16'(1500 + 7 * k), 1'b1);
+      t += 1 + k % 3;
+    end
+
+    // Mixed bits, gaps of one to four cycles
+    t = 1000;
+    for (int k = 0; k < 40; k++) begin
+      add_drop_descriptor(t, drop_base[MIXED] | ((k * 29 + 3 + w) & 32'hFF), 16'(5000 + (k * 811) % 9000),
+                          (k * 7 + w) % 5 < 2);
+      t += gaps[k % 4];
+    end
+  endfunction
+
+  // Placements whose candidates of one window include the prefix
+  function automatic int placements_flagging(cbd_window_expectation expectation, bit [31:0] prefix);
+    int count;
+    count = 0;
+    for (int p = 0; p < 4; p++) begin
+      foreach (expectation.lane[p][i]) begin
+        if ((prefix & prefix_mask(expectation.lane[p][i].prefix_length)) == expectation.lane[p][i].prefix) begin
+          count++;
+          break;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // Thresholds and kept counts of the drop windows from a dry run that continues plan.
+  // A plan fresh from reset makes the first drop window a first sweep, with no candidates.
+  function automatic void plan_drop_windows(cbd_model plan, bit first_sweep);
+    cbd_window_expectation planned;
+    bit [31:0]             excess;
+    cbd_sweep_t            record;
+    int unsigned           limit;
+    int                    flagged;
+    int                    dropped_flagged;
+    int                    mixed_flagged;
+    bit                    acl_drop;
+    acl_drop = (revision == REVISION_ACL_DROP);
+    for (int w = 1; w <= DROP_WINDOWS; w++) begin
+      build_drop_window(w);
+      foreach (drop_traffic[i]) begin
+        plan.count(drop_traffic[i].destination, drop_traffic[i].length, drop_traffic[i].drop ? 8'h80 : 8'h00);
+      end
+      excess = plan.active_excess(0, drop_base[ALTERNATING]);
+      record = plan.active_record(0, drop_base[DROPPED]);
+      limit = host_threshold_limit(record.harmonic_sum, record.zero_count);
+      for (int p = 1; p < 4; p++) begin
+        if (plan.active_excess(p, drop_base[ALTERNATING]) != excess) begin
+          fail("bench: placements of the alternating attack see different excess");
+        end
+        record = plan.active_record(p, drop_base[DROPPED]);
+        if (host_threshold_limit(record.harmonic_sum, record.zero_count) != limit) begin
+          fail("bench: placements of the dropped prefix see different host registers");
+        end
+      end
+      if (acl_drop && record.byte_count != 0) begin
+        fail($sformatf("bench: the dropped prefix counts %0d bytes in drop window %0d", record.byte_count, w));
+      end
+
+      // Every prefix with bytes in drop window 1, the exact excess of the attack in drop
+      // windows 2 and 3, then the exact host limit of the dropped prefix, whose excess is
+      // zero in the ACL-drop revision
+      drop_excess_threshold[w] = 0;
+      drop_host_threshold[w] = limit;
+      if (w == 1) begin
+        drop_excess_threshold[w] = 1;
+        drop_host_threshold[w] = 0;
+      end
+      if (w == 2) begin
+        drop_excess_threshold[w] = excess;
+        drop_host_threshold[w] = 1;
+      end
+      if (w == 3) begin
+        drop_excess_threshold[w] = excess + 1;
+        drop_host_threshold[w] = 1;
+      end
+      if (w == 5) begin
+        drop_excess_threshold[w] = 1;
+      end
+      if (w == 6) begin
+        drop_host_threshold[w] = limit + 1;
+      end
+      plan.working.excess_threshold = drop_excess_threshold[w];
+      plan.working.host_threshold = drop_host_threshold[w];
+      plan.working.ewma_shift = 4;
+      planned = plan.window_end();
+      drop_kept[w] = planned.kept;
+      dropped_flagged = placements_flagging(planned, drop_base[DROPPED]);
+      mixed_flagged = placements_flagging(planned, drop_base[MIXED]);
+      flagged = placements_flagging(planned, drop_base[ALTERNATING]);
+      note($sformatf("drop window %0d: attack excess %0d, dropped host limit %0d, thresholds %0d and %0d, %0d kept", w,
+                     excess, limit, drop_excess_threshold[w], drop_host_threshold[w], drop_kept[w]));
+      if (w == 1 && !first_sweep && (mixed_flagged != 4 || dropped_flagged != (acl_drop ? 0 : 4) ||
+                                     drop_kept[w] != (acl_drop ? 4 : 8))) begin
+        fail($sformatf("bench: dry run of drop window 1 keeps %0d, the dropped prefix in %0d placements",
+                       drop_kept[w], dropped_flagged));
+      end
+      if (w == 2 && (drop_kept[w] != 4 || flagged != 4)) begin
+        fail($sformatf("bench: dry run of drop window 2 keeps %0d, the attack in %0d placements", drop_kept[w],
+                       flagged));
+      end
+      if (w == 3 && drop_kept[w] != 0) begin
+        fail($sformatf("bench: dry run of drop window 3 keeps %0d", drop_kept[w]));
+      end
+      if (w == 4 && dropped_flagged != 4) begin
+        fail($sformatf("bench: dry run of drop window 4 flags the dropped prefix in %0d placements", dropped_flagged));
+      end
+      if (w == 5 && dropped_flagged != (acl_drop ? 0 : 4)) begin
+        fail($sformatf("bench: dry run of drop window 5 flags the dropped prefix in %0d placements", dropped_flagged));
+      end
+      if (w == 6 && dropped_flagged != 0) begin
+        fail($sformatf("bench: dry run of drop window 6 flags the dropped prefix in %0d placements", dropped_flagged));
+      end
+    end
+    drop_excess_threshold[RANDOM_WINDOW] = 40000;
+    drop_host_threshold[RANDOM_WINDOW] = 4;
+  endfunction
+
+  // The drop windows, starting at window first, whose thresholds must already be written
+  task automatic run_drop_windows(int first);
+    int     w;
+    longint start;
+    for (int i = 0; i < DROP_PREFIXES; i++) begin
+      note($sformatf("drop prefix %0d: %s/24", i, address_text(drop_base[i])));
+    end
+    for (int i = 1; i <= DROP_WINDOWS; i++) begin
+      w = first + i - 1;
+      at_window(w, 1);
+      start = window_start(w);
+      build_drop_window(i);
+      foreach (drop_traffic[k]) begin
+        schedule_at(start + drop_traffic[k].offset, drop_traffic[k].destination, drop_traffic[k].length,
+                    drop_traffic[k].drop);
+      end
+      at_window(w, 1800);
+      ring_write(ADDR_EXCESS_THRESHOLD, drop_excess_threshold[i + 1]);
+      ring_write(ADDR_HOST_THRESHOLD, drop_host_threshold[i + 1]);
+      if (i >= 2) begin
+        expect_kept(w - 1, drop_kept[i - 1]);
+      end
+    end
+
+    // Random traffic with half the descriptors dropped
+    w = first + DROP_WINDOWS;
+    at_window(w, 1);
+    expect_kept(w - 1, drop_kept[DROP_WINDOWS]);
+    use_background(30);
+    add_attacks(0, 8, 3, 3000, 9000);
+    drop_percent = 50;
+    set_traffic(1'b1, 70);
+    at_window(w + 1, 1);
+    set_traffic(1'b0, 0);
+    wait_group(w, GROUP_WAIT);
+    for (int i = 1; i <= DROP_WINDOWS; i++) begin
+      expect_kept(first + i - 1, drop_kept[i]);
+    end
+    expect_kept_at_least(w, 16);
+  endtask
+
   task automatic test_attack();
     cbd_config_t    c;
     cbd_model       plan;
@@ -631,16 +881,17 @@
     cbd_sweep_t     record;
     int unsigned    limit;
     longint         t;
-    watchdog_edges = 130000;
+    watchdog_edges = 165000;
     c = make_config(WINDOW, RESET_PREFIX_LENGTH, RESET_HASH_SEED, 0, 0, 4);
+    choose_drop_prefixes(c);
 
     // Thresholds from a dry run of the planned traffic
-    plan = new(LIST_DEPTH);
+    plan = new(LIST_DEPTH, revision);
     plan.transfer(c);
     plan.load_after_reset();
     for (int w = 1; w <= 9; w++) begin
       for (int k = 0; k < attack_count(w); k++) begin
-        plan.count(attack_destination(w, k), attack_length(w, k));
+        plan.count(attack_destination(w, k), attack_length(w, k), 8'h00);
       end
       excess = plan.active_excess(0, ATTACK_PREFIX);
       record = plan.active_record(0, ATTACK_PREFIX);
@@ -672,6 +923,7 @@
       note($sformatf("window %0d: excess %0d, host limit %0d, thresholds %0d and %0d", w, excess, limit,
                      excess_threshold[w], host_threshold[w]));
     end
+    plan_drop_windows(plan, 1'b0);
 
     c.excess_threshold = excess_threshold[2];
     c.host_threshold = host_threshold[2];
@@ -692,10 +944,13 @@
         schedule_at(t, attack_destination(w, k), attack_length(w, k));
         t += attack_gap(w, k);
       end
+      at_window(w, 1800);
       if (w < 9) begin
-        at_window(w, 1800);
         ring_write(ADDR_EXCESS_THRESHOLD, excess_threshold[w + 1]);
         ring_write(ADDR_HOST_THRESHOLD, host_threshold[w + 1]);
+      end else begin
+        ring_write(ADDR_EXCESS_THRESHOLD, drop_excess_threshold[1]);
+        ring_write(ADDR_HOST_THRESHOLD, drop_host_threshold[1]);
       end
       if (w == 7) begin
         ring_write(ADDR_WINDOW_LENGTH, LONG_WINDOW);
@@ -705,17 +960,44 @@
         ring_write(ADDR_WINDOW_LENGTH, LARGE_WINDOW);
         ring_write(ADDR_EWMA_SHIFT, 4);
       end
+      if (w == 9) begin
+        ring_write(ADDR_WINDOW_LENGTH, WINDOW);
+      end
       if (w >= 2) begin
         expect_kept(w - 1, kept[w - 1]);
       end
     end
-    wait_group(9, GROUP_WAIT);
+
+    // Windows 10 to 16 with the drop bit, random idle data again
+    at_window(10, 1);
+    idle_held = 1'b0;
+    run_drop_windows(10);
     for (int w = 2; w <= 9; w++) begin
       expect_kept(w, kept[w]);
     end
     if (tags_seen == 0) begin
       fail("bench: the attack was never tagged");
     end
+  endtask
+
+  // acl_drop: the drop windows alone, from a core reset
+
+  task automatic test_acl_drop();
+    cbd_config_t c;
+    cbd_model    plan;
+    watchdog_edges = 40000;
+    c = make_config(WINDOW, RESET_PREFIX_LENGTH, 32'h6B2E_91D4, 0, 0, 4);
+    choose_drop_prefixes(c);
+    plan = new(LIST_DEPTH, revision);
+    plan.transfer(c);
+    plan.load_after_reset();
+    plan_drop_windows(plan, 1'b1);
+    c.excess_threshold = drop_excess_threshold[1];
+    c.host_threshold = drop_host_threshold[1];
+    bring_up(c);
+    set_traffic(1'b0, 0);
+    ready_mode = READY_HIGH;
+    run_drop_windows(1);
   endtask
 
   // reset_core: core resets in traffic, in the sweep, at slot 10 and for one edge
@@ -843,7 +1125,8 @@
     first_windows_after_reset();
   endtask
 
-  // reset_ring: ring resets in mid-window, mid-frame and after two writes
+  // reset_ring: ring resets in mid-window, mid-frame, after two writes and in each ring
+  // cycle of the first transfer after a core reset
 
   cbd_config_t ring_test_config;
 
@@ -862,11 +1145,34 @@
     ring_write(ADDR_EWMA_SHIFT, ring_test_config.ewma_shift);
   endtask
 
+  // A one-cycle ring reset some ring cycles after a core reset ends, in the transfer that
+  // the core starts on leaving reset. The registers hold a window of 4,096 cycles before
+  // the core reset, and the ring reset returns them to the default of 1,048,576, which the
+  // core must take before its first window. A first window that ends after 4,096 cycles
+  // shows that the transfer owed to the ring reset was never made.
+  localparam int TRANSFER_OFFSETS = 16;
+
+  task automatic ring_reset_in_first_transfer(int offset);
+    longint first;
+    ring_write(ADDR_WINDOW_LENGTH, WINDOW);
+    core_reset_pulse(10);
+    first = ring_edge_now;
+    while (ring_edge_now < first + offset) begin
+      @(posedge ring_clk);
+    end
+    ring_reset_pulse(1);
+    at_window(1, WINDOW + 50);
+    ring_read(ADDR_WINDOW_COUNT);
+    if (config_of[1].window_length != RESET_WINDOW_LENGTH) begin
+      fail($sformatf("bench: the first window after the ring reset at offset %0d is not the default length", offset));
+    end
+  endtask
+
   task automatic test_reset_ring();
     bit [7:0]    frame [7];
     ring_frame_t partial;
     bit          received;
-    watchdog_edges = 45000;
+    watchdog_edges = 45000 + TRANSFER_OFFSETS * 5200;
     ring_test_config = make_config(WINDOW, 32'h1114_1719, 32'h0F1E_2D3C, 40000, 5, 3);
     bring_up(ring_test_config);
     use_background(20);
@@ -939,6 +1245,11 @@
         config_of[7].prefix_length != RESET_PREFIX_LENGTH ||
         config_of[6].prefix_length != ring_test_config.prefix_length) begin
       fail("bench: window configurations are not the ones the run was built for");
+    end
+
+    // Ring resets in the first transfer after a core reset
+    for (int k = 0; k < TRANSFER_OFFSETS; k++) begin
+      ring_reset_in_first_transfer(k);
     end
   endtask
 
@@ -1568,6 +1879,7 @@
       "lasting":    test_lasting();
       "boundary":   test_boundary();
       "ring":       test_ring();
+      "acl_drop":   test_acl_drop();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
