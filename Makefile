@@ -158,7 +158,7 @@ signoff:
 	$(MAKE) --no-print-directory -k picture-cbd_counter picture-cbd_rank handoff-cbd_top picture-cbd_top; \
 	status=$$?; \
 	$(MAKE) --no-print-directory -k gatesim flat-sta targets || status=1; \
-	$(MAKE) --no-print-directory -k signoff-cbd_counter signoff-cbd_rank || status=1; \
+	$(MAKE) --no-print-directory -k signoff-cbd_counter signoff-cbd_rank signoff-cbd_counter_eco || status=1; \
 	$(MAKE) --no-print-directory signoff-cbd_top || status=1; \
 	$(MAKE) --no-print-directory -k ir-top ir-bad nested-pins nested-pins-bad || status=1; \
 	exit $$status
@@ -192,6 +192,7 @@ include tests/gatesim/rules.mk
 include tests/flat/rules.mk
 include tests/drc/rules.mk
 include tests/ir/rules.mk
+include eco/rules.mk
 
 # Checks run on every landing
 .PHONY: ci

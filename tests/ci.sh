@@ -60,6 +60,12 @@ for level in cbd_counter cbd_rank cbd_top; do
         --out "$out/signoff/$level.function"
 done
 
+# The ACL-drop revision's RTL is a patch on a copy
+step eco-rtl make eco-rtl
+step function-cbd_counter_eco signoff_step "$out/function-cbd_counter_eco.signoff.log" \
+    run signoff/cbd_counter_eco.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
+    --out "$out/signoff/cbd_counter_eco.function"
+
 # Counter through global placement, with its gate
 step place-cbd_counter make ci-place
 
