@@ -205,6 +205,51 @@ the working tree ahead of the commit named, with the settings that
      - 0, 353 M4.W.3 markers
      - 3.51% VDD
      - 32,881
+   * - R5
+     - 52ad5a6 (layout), b0e6aa1 (sign-off)
+     - ``cbd_counter``
+     - PASS
+     - +4.1 / +2,268
+     - +3.9
+     - 0, 0
+     - 0.73%
+     - 8,548
+   * - K4
+     - fbc1c50
+     - ``cbd_rank``
+     - stopped in detailed routing (global route: setup -14.6, hold -10.4)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - K5
+     - b88c866 to fe8b867 (layout), 96619b0 (sign-off)
+     - ``cbd_rank``
+     - OPEN (setup, hold pending)
+     - -4.2 / +2,260
+     - -5.3
+     - 0, 0
+     - passed
+     - not read
+   * - E1
+     - 96619b0
+     - ``cbd_counter_eco``
+     - PASS
+     - +4.1 / +2,268
+     - +4.0
+     - 0, 0
+     - passed
+     - 33 added, 15 removed
+   * - T5
+     - fe8b867
+     - ``cbd_top``
+     - stopped in the clock tree step (RSZ-0060)
+     - -43.4 after the tree, before repair
+     - -113.3 after the tree, before repair
+     - not reached
+     - not reached
+     - not reached
 
 Records
 -------
@@ -223,3 +268,6 @@ Records
   level from an empty build (runs R4, K3 and T4), with the pictures
   ``cbd_counter_routed.png``, ``cbd_rank_routed.png`` and
   ``cbd_top_routed.png`` of those runs.
+* ``third-pass.rst``: the rank's repair after global routing (runs K4 and
+  K5), the ACL-drop ECO of the counter (E1), and the top's stopped run T5;
+  ``cbd_rank_routed.png`` is now run K5.

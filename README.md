@@ -12,16 +12,17 @@ level `cbd_top` holds four placements of the counter partition `cbd_counter`
 
 ![cbd_top routed, run T4: the four counters and the rank in blue under the M8/M9 supply mesh](runs/cbd_top_routed.png)
 
-The design is **not signed off**. Every level was rebuilt with `make
-signoff` from a clean checkout and an empty `build/` (runs R4, K3 and T4),
-which takes each level through clock tree synthesis and routing to GDS with
-its hand-off views, runs the project's own checks and the full sign-off of
-every level. The counter partition passes (`SIGNOFF PASS`). The rank
-partition is open on four small timing items, and the top on slew, clock
-slew, one port register's skew, the static IR drop that the command models
-with each partition's current at one point, and DRC markers on pins that the
-top's deck does not draw. Every miss is listed in `signoff/pending` with its
-figure, and `runs/closure.rst` records the second pass.
+The design is **not signed off**. The counter partition passes
+(`SIGNOFF PASS`, run R5), and so does its ACL-drop ECO revision (run E1),
+built from R5's routed database by a script. The rank partition (run K5) is
+open on two timing items at `cmd_ready` of 4.2 ps and 5.3 ps. The top's last
+routed run is T4, from the previous pass, open on slew, clock slew, one port
+register's skew, the static IR drop that the command models with each
+partition's current at one point, and DRC markers on pins that the top's deck
+does not draw. Its rerun T5 with the fixes for those clock and slew items
+stopped in the clock tree step, so those fixes are not yet shown in a layout.
+The top's ECO revision is not built. Every miss is listed in `signoff/pending`
+with its figure, and `runs/third-pass.rst` records this pass.
 
 ## Targets and measured results
 
@@ -32,11 +33,11 @@ typical-only views is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +4.1 ps; rank -4.5 ps at 37 endpoints (pending); top +7.0 ps | R4, K3, T4 |
-| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +3.9 ps; rank -5.5 ps at 5 endpoints (pending); top +7.7 ps | R4, K3, T4 |
+| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +4.1 ps (ECO revision +4.1 ps); rank -4.2 ps at 38 endpoints (pending); top +7.0 ps | R5, E1, K5, T4 |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +3.9 ps (ECO revision +4.0 ps); rank -5.3 ps at 4 endpoints (pending); top +7.7 ps | R5, E1, K5, T4 |
 | Scan shift | 100 MHz | setup above +2.2 ns at every partition and +5.4 ns at the top; every chain shifts in the gate-level run | R4, K3, T4 |
 | Ring clock | 125 MHz, 3.6 ns port budgets | timed in the top's func mode; no ring path is among the misses | T4 |
-| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 16 ps; rank 47.6 ps (pending, one register); top 52.8 ps, 1 of 333 registers over (pending) | R4, K3, T4 |
+| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 16.3 ps; rank 45.3 ps; top 52.8 ps, 1 of 333 registers over (pending) | R5, K5, T4 |
 | Slew | 320 ps data, 60 ps clock | top: 23 clock-gate scan enables at 325 ps at SS and one clock pin at 79.8 ps at TT (pending); partitions pass | R4, K3, T4 |
 | Throughput | one descriptor per cycle | 1.000 | bench workload, R4, K3, T4 |
 | Descriptor latency | at most 5 cycles, fixed | 5 for every descriptor | bench, R4, K3, T4 |
@@ -52,7 +53,8 @@ typical-only views is an estimate.
 | Coverage | 90% of lines and branches | 100% and 100% in the counter and the rank; the top's coverage check passes | R4, K3, T4 |
 | Mutants | 26 of 30 and 14 of 20 | counter 29/30 and 19/20, rank 30/30 and 20/20, top 29/30 and 16/20 | R3, K2, and a mutants-only run at c81e559 |
 | Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins | scan shift and reset pass at every level; targets pass; flat timing passes at SS and fails hold by 1.5 ps at FF (func); `ir-top` and `nested-pins` pass; every bad-input rule fails as it must | `make signoff` at 964bf8f |
-| Sign-off | SIGNOFF PASS at every level | counter PASS; rank OPEN (setup, hold, port skew); top OPEN (IR and DRC with 'tool:' rows, clock slew and port skew, slew, levels) | R4, K3, T4 |
+| Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | 33 added, 15 removed, 0 moved; `frozen` and `equiv` pass; counter revision signed off; top revision not built | E1 |
+| Sign-off | SIGNOFF PASS at every level | counter PASS, counter ECO revision PASS; rank OPEN (setup, hold); top OPEN (IR and DRC with 'tool:' rows, clock slew and port skew, slew, levels) | R5, E1, K5, T4 |
 
 ## What is closed and what is open
 
@@ -67,15 +69,22 @@ top IR and nested-pin checks, each seen to fail on a bad input.
 
 Open, each with its figure in `signoff/pending` or in the run records:
 
-- The rank's setup and hold misses on `cmd_ready` paths (4.5 ps and 5.5 ps)
-  and one link register 0.45 ps outside the port skew window. The post-route
-  ECO stage (`make eco-<level>`) repairs them in the flow's view (setup
-  +5.1 ps, hold -1.4 ps), but its routing has not converged on any level, so
-  it is not part of the build.
+- The rank's setup and hold misses on `cmd_ready` paths (4.2 ps and 5.3 ps,
+  run K5). The select's window is only a few ps wide, because the reference
+  register of the port budgets and the ungated port registers scale
+  differently between FF and SS (`runs/third-pass.rst`). The repair by hand
+  after global routing took the global-route view to +2.8 ps of hold, and the
+  routed wires took it back.
+- The top's run T5 stopped in the clock tree step with hold repair at its
+  buffer limit (RSZ-0060, -98 ps at `u_match.entry_gen[15].length[2]`), not
+  yet diagnosed. The top's figures are T4's, on K3's rank, and the top's ECO
+  revision (the ECO counter in all four placements) is not built.
 - At the top, 23 clock-gate scan enables of the match table 5 ps over the slew
   limit, one synchronizer clock pin at 79.8 ps of slew, and the head of the
   scan chain from `scan_in[20]` 52.8 ps after the mean clock arrival, all
-  from run T4, in which the top repaired hold to 30 ps.
+  from run T4, in which the top repaired hold to 30 ps. The flow now has a fix
+  for each (ungated chain ends, a 10% slew margin, leaf buffers for registers
+  on branch nets), which T5 did not reach.
 - The top's static IR drop, which the sign-off command reads at 3.5% with
   each partition's current at one node; the project's own check reads 1.25%
   and 1.64% with the current on the partitions' feed vias. DRC's 353 M4.W.3
@@ -86,11 +95,17 @@ Open, each with its figure in `signoff/pending` or in the run records:
 - The partitions' wide hold repair (7,127 hold buffers in the rank) comes from
   gated clock branches of different depth, and the top's 30 ps hold margin
   took it to 32,881 cells (22,725 in T3).
-- Mutant survivors still need better tests (counter: the macro hold-off in
-  scan shift and the first-window settings delay; top: the first-window clear
-  flag, a ring configuration pull, a rank lane's buffer reset and the counter
-  sweep's skid valid), although every level clears the mutant bars.
-- The ACL-drop ECO has not been started.
+- Seven mutant survivors have no test yet, although every level clears the
+  mutant bars (counter 29/30 and 19/20, top 29/30 and 16/20, the ECO revision
+  29/30 and 19/20). The macro hold-off under test_mode (counter and top) and
+  the counter's first-window settings delay can't be seen at the top's ports,
+  where the only bench stands; a first-window clear flag, a ring
+  configuration pull and a rank lane's reset were shown by probes to change
+  no port; the counter sweep's skid valid needs a bench that drives the
+  counter alone.
+- The ECO's `[frozen]` table names the fifteen removed buffers by the names
+  that R5's build gives them, and its script repeats a few lines of the flow's
+  own ECO scripts.
 
 ## RTL freeze
 
