@@ -76,19 +76,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW)/lib/place_repair.tcl
 export SLEW_MARGIN = 10
 
 # Clock tree
-# The tree builder balances the partitions' clock pins by the insertion delay
-# of their views.
+# The partitions' clock pins are held off the builder's tree and hung on lines
+# of buffers of their own, balanced by the insertion delay of their views
+# (cts_post.tcl).
 include $(FLOW)/lib/clock_tree.mk
 export CBD_MAX_BUFFER_PERCENT = 50
-# Run T3 repaired hold to 12 ps in the flow and still missed it by 20 ps at
-# sign-off, on scan-in pins whose launching register sits in a branch about
-# 130 ps earlier, so the top repairs hold to 30 ps.
-export HOLD_SLACK_MARGIN = 30
-# Run T3 clocked the descriptor output registers up to 51 ps ahead of the mean
-# arrival at the slow corner (u_through.desc_out_data[113] at 549.7 ps, mean
-# 601.0 ps, 75 of 333 port registers over the 47 ps window), so each of their
-# leaf nets gets one more buffer.
-export CBD_LATE_REGISTERS = u_through.desc_out_data*:1
+export CBD_PARTITION_MASTERS = cbd_counter cbd_rank
+# A scan hop inside one gated branch has 12 to 20 ps of hold at FF with the
+# tree just built, so the 30 ps margin of run T4 gave most of the 5,500 scan
+# flops a hold buffer (run T5 stopped at 9,773). The top repairs to the
+# levels' 12 ps.
 # Run T4 hung u_reset.u_sync.stage1 on a branch net 25 um from its other
 # loads (79.8 ps of clock slew at TT), so registers on branch nets get a leaf
 # buffer of their own.

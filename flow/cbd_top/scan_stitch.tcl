@@ -16,17 +16,21 @@ proc clock_port {iterm} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Whether a clock gate lies between a clock pin and its port
-proc behind_gate {iterm} {
+# Clock gate behind a clock pin, or an empty name for the ungated tree
+proc clock_gate {iterm} {
   set net [$iterm getNet]
   while {![llength [$net getBTerms]]} {
     set driver [driver_of $net]
     if {[string match ICG* [[$driver getMaster] getName]]} {
-      return 1
+      return [$driver getName]
     }
     set net [[$driver findITerm A] getNet]
   }
-  return 0
+  return ""
+}
+
+proc behind_gate {iterm} {
+  expr {[clock_gate $iterm] ne ""}
 }
 
 # Flops in columns from east to west (or back), alternately up and down
@@ -65,6 +69,35 @@ proc loop_order {flops band} {
     [serpentine [lrange $flops 0 [expr {$half - 1}]] $band 0]]
 }
 
+# Chain order by clock branch
+# A hop between two gated branches carries their skew into its hold check, and
+# the match table's entries lie interleaved, so an order by location alone made
+# thousands of such hops (run T5). The flops of each branch therefore stay
+# together: the branches follow the loop order of their centres, and each
+# branch's flops the loop order among themselves.
+proc branch_order {flops band} {
+  set branches {}
+  foreach flop $flops {
+    dict lappend branches [clock_gate [[lindex $flop 0] findITerm CLK]] $flop
+  }
+  set centres {}
+  dict for {gate members} $branches {
+    set x 0
+    set y 0
+    foreach member $members {
+      incr x [lindex $member 1]
+      incr y [lindex $member 2]
+    }
+    set count [llength $members]
+    lappend centres [list $gate [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  set result {}
+  foreach gate [loop_order $centres $band] {
+    lappend result {*}[loop_order [dict get $branches $gate] $band]
+  }
+  return $result
+}
+
 # Scan flops by clock and position
 set core_flops {}
 set ring_flops {}
@@ -85,9 +118,9 @@ foreach inst [$block getInsts] {
 set core_flops [lsort -integer -index 1 $core_flops]
 set half [expr {[llength $core_flops] / 2}]
 set chains [dict create \
-  20 [loop_order [lrange $core_flops 0 [expr {$half - 1}]] $band] \
-  21 [loop_order [lrange $core_flops $half end] $band] \
-  22 [loop_order $ring_flops $band]]
+  20 [branch_order [lrange $core_flops 0 [expr {$half - 1}]] $band] \
+  21 [branch_order [lrange $core_flops $half end] $band] \
+  22 [branch_order $ring_flops $band]]
 
 dict for {index chain} $chains {
   # A chain's ends are port registers. Run T4 took the head of chain 20 from a

@@ -155,6 +155,183 @@ if {[info exists ::env(CBD_LATE_REGISTERS)]} {
   }
 }
 
+# Partitions
+# The builder put the partitions on one macro tree with the clock gates and
+# delayed every branch to their insertion delay (run T5: top registers at
+# 700 ps at SS, gated branches spread over 100 ps). Their clock pins are
+# therefore held off the tree (cts_pre.tcl) and hung here on lines of buffers
+# of their own from a root buffer at the clock port. Delay then goes ahead of
+# the top's tree or of a partition's pin until each partition's registers, at
+# the middle of its slow view's insertion delay, meet the mean arrival of the
+# top's registers at the slow corner.
+proc cbd_view_insertion {master} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[file tail $lib] ne "${master}_slow.lib"} {
+      continue
+    }
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    foreach type {min max} {
+      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+      if {![regexp $pattern $text -> value($type)]} {
+        error "cts_post: no ${type}_clock_tree_path in $lib"
+      }
+    }
+    return [expr {($value(min) + $value(max)) / 2.0}]
+  }
+  error "cts_post: no slow view of $master"
+}
+
+proc cbd_clock_port {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc cbd_arrival {pins corner} {
+  set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin $property]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+if {[llength $::cbd_partition_clock_pins]} {
+  set_propagated_clock [all_clocks]
+  set partitions {}
+  foreach entry $::cbd_partition_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    dict lappend partitions $net_name [list $inst_name $pin_name]
+  }
+
+  dict for {net_name pins} $partitions {
+    set port_net [$block findNet $net_name]
+    set port [cbd_clock_port $port_net]
+    set registers {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] && [cbd_clock_port [[$inst findITerm CLK] getNet]] eq $port} {
+        lappend registers [get_pins [$inst getName]/CLK]
+      }
+    }
+
+    # Root buffer beside the net's driver, which is the clock port or the
+    # buffer that placement put behind it
+    set driver [$port_net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] root_x root_y
+    } else {
+      set box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+      set root_x [$box xMin]
+      set root_y [$box yMin]
+    }
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_part_root_$net_name]
+    $root setLocation $root_x $root_y
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect $port_net
+    set root_net [odb::dbNet_create $block clknet_part_root_$net_name]
+    $root_net setSigType CLOCK
+    [$root findITerm Y] connect $root_net
+
+    # A line of buffers from the root to each partition's pin, first along x
+    # through the spine and then along y, one about every 60 um, since an
+    # unbuffered clock wire of 180 um took 180 ps at SS
+    set targets {}
+    foreach entry $pins {
+      lassign $entry inst_name pin_name
+      set inst [$block findInst $inst_name]
+      lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
+      set name [string map {. _ / _} $inst_name]
+      set length [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
+      set stages [expr {max(1, int(ceil($length / (60.0 * $micron))))}]
+      set net $root_net
+      for {set stage 1} {$stage <= $stages} {incr stage} {
+        set along [expr {$length * $stage / $stages}]
+        set run_x [expr {abs($pin_x - $root_x)}]
+        if {$along <= $run_x} {
+          set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * $along}]
+          set y $root_y
+        } else {
+          set x $pin_x
+          set y [expr {$root_y + ($pin_y > $root_y ? 1 : -1) * ($along - $run_x)}]
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_part_${stage}_$name]
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block clknet_part_${stage}_$name]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+      }
+      [$inst findITerm $pin_name] connect $net
+      puts [format "cts_post: %s behind %d buffers over %.1f um" $inst_name $stages [expr {$length / $micron}]]
+      dict set targets $inst_name [list $inst_name/$pin_name [cbd_view_insertion [[$inst getMaster] getName]]]
+    }
+
+    # Delay ahead of the top's tree until the latest partition meets the
+    # registers' mean
+    estimate_parasitics -placement
+    for {set step 0} {1} {incr step} {
+      set mean [cbd_arrival $registers slow]
+      set latest 0
+      dict for {inst_name target} $targets {
+        lassign $target pin insertion
+        set latest [expr {max($latest, [cbd_arrival [get_pins $pin] slow] + $insertion)}]
+      }
+      if {$latest - $mean < 10} {
+        break
+      }
+      if {$step == 20} {
+        error "cts_post: the top's tree is still [expr {$latest - $mean}] ps early"
+      }
+      set loads {}
+      foreach iterm [$port_net getITerms] {
+        if {![$iterm isOutputSignal] && [$iterm getInst] ne $root} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+        -buffer_name clkbuf_top_delay_$step -net_name clknet_top_delay_$step
+      estimate_parasitics -placement
+    }
+
+    # Delay between each earlier partition and its buffer
+    dict for {inst_name target} $targets {
+      lassign $target pin insertion
+      for {set step 0} {1} {incr step} {
+        set early [expr {$mean - [cbd_arrival [get_pins $pin] slow] - $insertion}]
+        if {$early < 10} {
+          break
+        }
+        if {$step == 20} {
+          error "cts_post: $pin is still $early ps early"
+        }
+        set name [string map {. _ / _} $inst_name]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] \
+          -buffer_name clkbuf_part_delay_${step}_$name -net_name clknet_part_delay_${step}_$name
+        estimate_parasitics -placement
+        set mean [cbd_arrival $registers slow]
+      }
+    }
+
+    set mean_fast [cbd_arrival $registers fast]
+    puts [format "cts_post: top registers of %s at %.1f ps (SS), %.1f ps (FF)" $net_name $mean $mean_fast]
+    dict for {inst_name target} $targets {
+      lassign $target pin insertion
+      puts [format "cts_post: %s at %.1f ps (SS), %.1f ps (FF), registers at %.1f ps (SS)" $pin \
+        [cbd_arrival [get_pins $pin] slow] [cbd_arrival [get_pins $pin] fast] \
+        [expr {[cbd_arrival [get_pins $pin] slow] + $insertion}]]
+    }
+  }
+}
+
 # Constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(CBD_SDC)
