@@ -250,6 +250,15 @@ the working tree ahead of the commit named, with the settings that
      - not reached
      - not reached
      - not reached
+   * - T6
+     - 3bccc7a (from T5's floorplan)
+     - ``cbd_top``
+     - FAIL (hold, three stale clock rows; IR and DRC 'tool:', slew, levels open)
+     - +12.3 / not read
+     - -42.0
+     - 0, 385 M4.W.3 markers
+     - 3.50% VDD
+     - 18,095
 
 Records
 -------
@@ -271,3 +280,6 @@ Records
 * ``third-pass.rst``: the rank's repair after global routing (runs K4 and
   K5), the ACL-drop ECO of the counter (E1), and the top's stopped run T5;
   ``cbd_rank_routed.png`` is now run K5.
+* ``fourth-pass.rst``: why T5 stopped (the partitions on the tree builder's
+  macro tree, and scan hops between gated branches), the top's new clock lines
+  and scan order, and run T6; ``cbd_top_routed.png`` is now run T6.

@@ -185,6 +185,7 @@ The worst hold endpoint was ``u_match.entry_gen[15].length[2]`` at -98 ps
 throughout the repair. T4 had reached routing with the same 50% buffer limit,
 so one of this pass's changes (the three above, or K5's views in place of
 K3's) moved the match table's hold by far more than any of them was meant to.
-It was not diagnosed, since a second top run did not fit in the session. The
+It was not diagnosed in this pass, since a second top run did not fit in
+the session. The cause and the next run, T6, are in ``fourth-pass.rst``. The
 top's items of T4 stay in ``signoff/pending`` with T4's figures, and the
 'tool:' rows of T4 were not tried again with this version of the command.

@@ -10,19 +10,20 @@ level `cbd_top` holds four placements of the counter partition `cbd_counter`
 (eight 128x64 two-port register files each) and one rank partition
 `cbd_rank` (four 256x32 SRAMs).
 
-![cbd_top routed, run T4: the four counters and the rank in blue under the M8/M9 supply mesh](runs/cbd_top_routed.png)
+![cbd_top routed, run T6: the four counters and the rank in blue under the M8/M9 supply mesh](runs/cbd_top_routed.png)
 
 The design is **not signed off**. The counter partition passes
 (`SIGNOFF PASS`, run R5), and so does its ACL-drop ECO revision (run E1),
 built from R5's routed database by a script. The rank partition (run K5) is
-open on two timing items at `cmd_ready` of 4.2 ps and 5.3 ps. The top's last
-routed run is T4, from the previous pass, open on slew, clock slew, one port
-register's skew, the static IR drop that the command models with each
-partition's current at one point, and DRC markers on pins that the top's deck
-does not draw. Its rerun T5 with the fixes for those clock and slew items
-stopped in the clock tree step, so those fixes are not yet shown in a layout.
-The top's ECO revision is not built. Every miss is listed in `signoff/pending`
-with its figure, and `runs/third-pass.rst` records this pass.
+open on two timing items at `cmd_ready` of 4.2 ps and 5.3 ps. The top (run
+T6, on R5's and K5's views) is routed with a new clock tree and passes its
+clock slew and port skew items, but misses hold by up to 42.0 ps at the
+inputs of the counter partitions. It also keeps one port buffer over the slew
+limit, the static IR drop that the command models with each partition's
+current at one point, and DRC markers on pins that the top's deck does not
+draw. The top's ECO revision is not built. Every miss is listed in
+`signoff/pending` with its figure, and `runs/fourth-pass.rst` records the
+top's last pass.
 
 ## Targets and measured results
 
@@ -33,28 +34,28 @@ typical-only views is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +4.1 ps (ECO revision +4.1 ps); rank -4.2 ps at 38 endpoints (pending); top +7.0 ps | R5, E1, K5, T4 |
-| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +3.9 ps (ECO revision +4.0 ps); rank -5.3 ps at 4 endpoints (pending); top +7.7 ps | R5, E1, K5, T4 |
+| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +4.1 ps (ECO revision +4.1 ps); rank -4.2 ps at 38 endpoints (pending); top +12.3 ps | R5, E1, K5, T6 |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +3.9 ps (ECO revision +4.0 ps); rank -5.3 ps at 4 endpoints (pending); top -42.0 ps at FF, 82 endpoints at the counters' inputs (pending) | R5, E1, K5, T6 |
 | Scan shift | 100 MHz | setup above +2.2 ns at every partition and +5.4 ns at the top; every chain shifts in the gate-level run | R4, K3, T4 |
-| Ring clock | 125 MHz, 3.6 ns port budgets | timed in the top's func mode; no ring path is among the misses | T4 |
-| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 16.3 ps; rank 45.3 ps; top 52.8 ps, 1 of 333 registers over (pending) | R5, K5, T4 |
-| Slew | 320 ps data, 60 ps clock | top: 23 clock-gate scan enables at 325 ps at SS and one clock pin at 79.8 ps at TT (pending); partitions pass | R4, K3, T4 |
+| Ring clock | 125 MHz, 3.6 ns port budgets | timed in the top's func mode; no ring path is among the misses | T6 |
+| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 16.3 ps; rank 45.3 ps; top within the window (T4: 52.8 ps) | R5, K5, T6 |
+| Slew | 320 ps data, 60 ps clock | top: the port buffer of `scan_in[8]` at 343.5 ps at SS (pending), clock slew within its limit; partitions pass | R4, K3, T6 |
 | Throughput | one descriptor per cycle | 1.000 | bench workload, R4, K3, T4 |
 | Descriptor latency | at most 5 cycles, fixed | 5 for every descriptor | bench, R4, K3, T4 |
 | Window close | 1,100 + LIST_DEPTH cycles | 1,092 against 1,148 at LIST_DEPTH 48 (worst case) | bench worst_case, targets |
-| Placed instances | about 110,000 | 115,941 standard cells, taps and fill apart (4 x 8,548 + 48,868 + 32,881) | targets on R4, K3, T4 |
+| Placed instances | about 110,000 | 101,155 standard cells, taps and fill apart (the top has 18,095, T4 32,881) | targets on R5, K5, T6 |
 | Starting utilization | 52% counter, 54% rank | 52.2%, 53.6%; routed, 80.8% and 65.2% with the macros | targets |
-| Top outline | about 2:1, long in x | 355.05 x 177.93 um | T4 |
+| Top outline | about 2:1, long in x | 355.05 x 177.93 um | T6 |
 | Channels between partitions | plain, at most 12 um | 12 um within each row; north counters on the die edge | targets |
 | Layers | partitions M1 to M6, top M7, M8/M9 power | as routed; the sign-off routing check holds the top's signals to M7 | R4, K3, T4 |
-| SLVT share | at most 25% per level | 1.2% counter, 1.1% rank, 0.7% top, of cells | targets |
-| Static IR drop | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73%, rank 0.31%; top 3.51% VDD and 3.26% VSS in the command's model (pending, 'tool:'), 1.25% and 1.64% with each partition's current on its vias (`make ir-top`) | R4, K3, T4 |
+| SLVT share | at most 25% per level | 1.2% counter, 1.1% rank, 1.2% top, of cells | targets on R5, K5, T6 |
+| Static IR drop | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73%, rank 0.31%; top 3.50% VDD and 3.26% VSS in the command's model (pending, 'tool:'), 1.25% and 1.64% with each partition's current on its vias (`make ir-top`, T4) | R4, K3, T6 |
 | DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the partitions; LVS passes at the top; DRC at the top keeps 353 markers of M4.W.3, all on the supply bars of register files inside the counters (pending, 'tool:'; `make nested-pins`) | R4, K3, T4 |
 | Coverage | 90% of lines and branches | 100% and 100% in the counter and the rank; the top's coverage check passes | R4, K3, T4 |
 | Mutants | 26 of 30 and 14 of 20 | counter 29/30 and 19/20, rank 30/30 and 20/20, top 29/30 and 16/20 | R3, K2, and a mutants-only run at c81e559 |
-| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins | scan shift and reset pass at every level; targets pass; flat timing passes at SS and fails hold by 1.5 ps at FF (func); `ir-top` and `nested-pins` pass; every bad-input rule fails as it must | `make signoff` at 964bf8f |
+| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins | scan shift and reset pass at every level and targets pass (R5, K5, T6); flat timing on T6 fails setup by 17.1 ps at SS on a counter's scan output to its port and hold by 49.6 ps at FF across the counters' boundaries (func); `ir-top` and `nested-pins` pass on T4; every bad-input rule fails as it must | `make gatesim flat-sta targets` at 3bccc7a; `make signoff` at 964bf8f |
 | Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | 33 added, 15 removed, 0 moved; `frozen` and `equiv` pass; counter revision signed off; top revision not built | E1 |
-| Sign-off | SIGNOFF PASS at every level | counter PASS, counter ECO revision PASS; rank OPEN (setup, hold); top OPEN (IR and DRC with 'tool:' rows, clock slew and port skew, slew, levels) | R5, E1, K5, T4 |
+| Sign-off | SIGNOFF PASS at every level | counter PASS, counter ECO revision PASS; rank OPEN (setup, hold); top not signed off (hold, slew, IR and DRC with 'tool:' rows, levels) | R5, E1, K5, T6 |
 
 ## What is closed and what is open
 
@@ -75,26 +76,28 @@ Open, each with its figure in `signoff/pending` or in the run records:
   differently between FF and SS (`runs/third-pass.rst`). The repair by hand
   after global routing took the global-route view to +2.8 ps of hold, and the
   routed wires took it back.
-- The top's run T5 stopped in the clock tree step with hold repair at its
-  buffer limit (RSZ-0060, -98 ps at `u_match.entry_gen[15].length[2]`), not
-  yet diagnosed. The top's figures are T4's, on K3's rank, and the top's ECO
-  revision (the ECO counter in all four placements) is not built.
-- At the top, 23 clock-gate scan enables of the match table 5 ps over the slew
-  limit, one synchronizer clock pin at 79.8 ps of slew, and the head of the
-  scan chain from `scan_in[20]` 52.8 ps after the mean clock arrival, all
-  from run T4, in which the top repaired hold to 30 ps. The flow now has a fix
-  for each (ungated chain ends, a 10% slew margin, leaf buffers for registers
-  on branch nets), which T5 did not reach.
-- The top's static IR drop, which the sign-off command reads at 3.5% with
-  each partition's current at one node; the project's own check reads 1.25%
+- The top's hold at the counters' inputs: -42.0 ps at FF on 82 endpoints
+  (run T6), mostly `u_counter2`'s `rst`, `in_dest` and `in_length`. The
+  partitions' clock lines of T6 were balanced at SS only, where the counters'
+  insertion delay scales worse from SS to FF than the top's tree, and they
+  routed slower than the placement estimate (`u_counter2/core_clk` at 258 ps
+  at FF against 193 ps in the tree step). The lines need balancing at both
+  corners on routed parasitics, or a hold ECO on those paths
+  (`runs/fourth-pass.rst`). The top's ECO revision (the ECO counter in all
+  four placements) is not built.
+- At the top, the port buffer of `scan_in[8]` is 23.5 ps over the slew limit
+  (run T6).
+- The top's static IR drop, which the sign-off command (version 1.6d, run
+  T6) still reads at 3.5% with each partition's current at one node; the project's own check reads 1.25%
   and 1.64% with the current on the partitions' feed vias. DRC's 353 M4.W.3
   markers lie on pins of the register files nested in the counters, which the
   top's deck does not draw. Both items have 'tool:' rows and an own check.
-- Flat timing of the hierarchy misses hold by 1.5 ps at FF inside a
-  partition, which neither level alone shows.
+- Flat timing of the hierarchy on T6 misses hold by 49.6 ps at FF across the
+  counters' boundaries, as the top's own run does, and setup by 17.1 ps at SS
+  on a counter's scan output to its port, which the top's run with the
+  counter's view passes at +12.3 ps.
 - The partitions' wide hold repair (7,127 hold buffers in the rank) comes from
-  gated clock branches of different depth, and the top's 30 ps hold margin
-  took it to 32,881 cells (22,725 in T3).
+  gated clock branches of different depth.
 - Seven mutant survivors have no test yet, although every level clears the
   mutant bars (counter 29/30 and 19/20, top 29/30 and 16/20, the ECO revision
   29/30 and 19/20). The macro hold-off under test_mode (counter and top) and
@@ -139,7 +142,7 @@ only its `SIGNOFF PASS` counts as signed off.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage and mutant checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took about 20 minutes and ended `12 passed, 0 failed` at commit fff7d28. The layout and the full sign-off are not in CI; they take about three and a half hours.
+The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage and mutant checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, the patch of the ACL-drop revision and its function run, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took 45 minutes beside a layout run and ended `14 passed, 0 failed` at commit 3bccc7a. The layout and the full sign-off are not in CI; they take about three and a half hours.
 
 Each level is built stage by stage under `build/<level>/`. `make signoff`
 chains every stage from a clean checkout to GDS, then the project's own checks
@@ -150,7 +153,10 @@ their finish and views and everything after them at 964bf8f (the commits in
 between changed no input of the partitions' earlier stages but for a block of
 `flow/lib/cts_post.tcl` that only the top uses). The top and the checks took
 109 minutes under `make -j3 signoff`; it ended with an error, as it must
-while the design has misses. Its steps:
+while the design has misses. The latest top, T6, was built in one
+folder with R5 and K5 at commit 3bccc7a, from the synthesis and floorplan of
+the earlier top run T5 (fe8b867), whose inputs the commits in between did not
+change. Its steps:
 
     make views-cbd_counter views-cbd_rank     # partitions to GDS and hand-off views
     make handoff-cbd_top picture-cbd_top      # top on the routed partitions' views
