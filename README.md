@@ -49,11 +49,11 @@ typical-only views is an estimate.
 | Channels between partitions | plain, at most 12 um | 12 um within each row; north counters on the die edge | targets |
 | Layers | partitions M1 to M6, top M7, M8/M9 power | as routed; the sign-off routing check holds the top's signals to M7 | R4, K3, T4 |
 | SLVT share | at most 25% per level | 1.2% counter, 1.1% rank, 1.2% top, of cells | targets on R5, K5, T6 |
-| Static IR drop | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73%, rank 0.31%; top 3.50% VDD and 3.26% VSS in the command's model (pending, 'tool:'), 1.25% and 1.64% with each partition's current on its vias (`make ir-top`, T4) | R4, K3, T6 |
+| Static IR drop | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73%, rank 0.31%; top 3.50% VDD and 3.26% VSS in the command's model (pending, 'tool:'), 1.24% and 1.64% with each partition's current on its vias (`make ir-top`) | R4, K3, T6 |
 | DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the partitions; LVS passes at the top; DRC at the top keeps 353 markers of M4.W.3, all on the supply bars of register files inside the counters (pending, 'tool:'; `make nested-pins`) | R4, K3, T4 |
 | Coverage | 90% of lines and branches | 100% and 100% in the counter and the rank; the top's coverage check passes | R4, K3, T4 |
 | Mutants | 26 of 30 and 14 of 20 | counter 29/30 and 19/20, rank 30/30 and 20/20, top 29/30 and 16/20 | R3, K2, and a mutants-only run at c81e559 |
-| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins | scan shift and reset pass at every level and targets pass (R5, K5, T6); flat timing on T6 fails setup by 17.1 ps at SS on a counter's scan output to its port and hold by 49.6 ps at FF across the counters' boundaries (func); `ir-top` and `nested-pins` pass on T4; every bad-input rule fails as it must | `make gatesim flat-sta targets` at 3bccc7a; `make signoff` at 964bf8f |
+| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins | scan shift and reset pass at every level and targets pass (R5, K5, T6); flat timing on T6 fails setup by 17.1 ps at SS on a counter's scan output to its port and hold by 49.6 ps at FF across the counters' boundaries (func); `ir-top` and `nested-pins` pass on T6; every bad-input rule fails as it must | `make gatesim flat-sta targets ir-top nested-pins` on R5, K5 and T6; the bad inputs with `make signoff` at 964bf8f |
 | Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | 33 added, 15 removed, 0 moved; `frozen` and `equiv` pass; counter revision signed off; top revision not built | E1 |
 | Sign-off | SIGNOFF PASS at every level | counter PASS, counter ECO revision PASS; rank OPEN (setup, hold); top not signed off (hold, slew, IR and DRC with 'tool:' rows, levels) | R5, E1, K5, T6 |
 
@@ -88,7 +88,7 @@ Open, each with its figure in `signoff/pending` or in the run records:
 - At the top, the port buffer of `scan_in[8]` is 23.5 ps over the slew limit
   (run T6).
 - The top's static IR drop, which the sign-off command (version 1.6d, run
-  T6) still reads at 3.5% with each partition's current at one node; the project's own check reads 1.25%
+  T6) still reads at 3.5% with each partition's current at one node; the project's own check reads 1.24%
   and 1.64% with the current on the partitions' feed vias. DRC's 353 M4.W.3
   markers lie on pins of the register files nested in the counters, which the
   top's deck does not draw. Both items have 'tool:' rows and an own check.
