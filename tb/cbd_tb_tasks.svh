@@ -319,7 +319,8 @@
     if (lo > edge0 + FIRST_WINDOW && value[1]) begin
       fail("STATUS[1] (macro clear) still set after the first window started");
     end
-    if (hi < edge0 + 128 && !value[1]) begin
+    // The rank's baseline clear alone takes 256 cycles after the reset
+    if (hi < edge0 + 256 && !value[1]) begin
       fail($sformatf("STATUS[1] (macro clear) not set %0d cycles after the reset", rel(hi)));
     end
     check_status_deferred(value[0], lo, hi);

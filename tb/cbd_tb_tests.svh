@@ -142,7 +142,8 @@
 
   // worst_case: every bucket a candidate, command link ready. Then a core reset in a
   // sweep full of candidates, windows whose host threshold sits exactly on the limit
-  // of one prefix after another, and windows of chosen host registers.
+  // of one prefix after another, windows of chosen host registers, and the backlog
+  // windows from a last core reset.
 
   localparam int HOST_PREFIXES = 8;
 
@@ -581,6 +582,14 @@
     run_patterns();
     expect_kept_at_least(2, 4);
     expect_kept(HOST_PREFIXES + 2, 0);
+
+    // Every lane held back again, from a core reset into the backlog configuration
+    watchdog_edges = edge_now + 32000;
+    set_traffic(1'b0, 0);
+    at_window(open_window + 1, 1000);
+    program_config(backlog_config());
+    core_reset_pulse(10);
+    backlog_windows();
   endtask
 
   // attack: one bucket, idle gaps, exact thresholds, a window long enough to saturate,
@@ -1000,7 +1009,84 @@
     run_drop_windows(1);
   endtask
 
-  // reset_core: core resets in traffic, in the sweep, at slot 10 and for one edge
+  // backlog: every bucket of every lane a candidate, so that all four lanes hold back
+  // their sweep links. Placements 1 to 3 count at /0 and each leave one heavy bucket.
+  // Placement 0 gets one /24 in each of its buckets, with bytes graded along its sweep,
+  // so that the list keeps the start of that sweep in one window and its end in the next.
+
+  localparam int BACKLOG_STEP = 230;
+
+  bit [31:0] backlog_prefix [256];
+
+  function automatic cbd_config_t backlog_config();
+    return make_config(WINDOW, 32'h0000_0018, 32'h1E2D_3C4B, 0, 0, 4);
+  endfunction
+
+  function automatic void choose_backlog_prefixes(bit [7:0] seed);
+    bit        found [256];
+    int        missing;
+    bit [31:0] prefix;
+    int        b;
+    for (int i = 0; i < 256; i++) begin
+      found[i] = 1'b0;
+    end
+    missing = 256;
+    for (int i = 0; i < 65536 && missing > 0; i++) begin
+      prefix = {8'd11, 16'(i), 8'h00};
+      b = bucket_of(prefix, 24, seed);
+      if (!found[b]) begin
+        found[b] = 1'b1;
+        backlog_prefix[b] = prefix;
+        missing--;
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("bench: %0d buckets of placement 0 have no /24", missing));
+    end
+  endfunction
+
+  function automatic int backlog_weight(int w, int b);
+    case (w)
+      2:       return 256 - b;
+      3:       return b + 1;
+      default: return (b < 128) ? 2 * b + 1 : 2 * (255 - b) + 2;
+    endcase
+  endfunction
+
+  // Windows 2 to 4 of an epoch that runs the backlog configuration with no other traffic.
+  // Window 1 loads empty baselines, and candidates keep theirs, so the excess of every
+  // later window is its own bytes.
+  task automatic backlog_windows();
+    cbd_config_t c;
+    longint      start;
+    c = backlog_config();
+    choose_backlog_prefixes(c.hash_seed[7:0]);
+    for (int w = 2; w <= 4; w++) begin
+      at_window(w, 1);
+      start = window_start(w) + 100;
+      for (int b = 0; b < 256; b++) begin
+        schedule_at(start + 2 * b, host_inside(backlog_prefix[b], 24), 16'(BACKLOG_STEP * backlog_weight(w, b)));
+      end
+    end
+    wait_group(4, GROUP_WAIT);
+    for (int g = 2; g <= 4; g++) begin
+      if (candidates_of(g) != 1024) begin
+        fail($sformatf("bench: window %0d has %0d candidates, not 1024", g, candidates_of(g)));
+      end
+      expect_kept(g, LIST_DEPTH);
+    end
+  endtask
+
+  task automatic test_backlog();
+    watchdog_edges = 26000;
+    bring_up(backlog_config());
+    set_traffic(1'b0, 0);
+    ready_mode = READY_HIGH;
+    backlog_windows();
+  endtask
+
+  // reset_core: core resets in traffic, in the sweep, at slot 10 and for one edge, then
+  // the one-edge resets of late_reset
 
   task automatic first_cycle_after_core_reset(bit [6:0] address);
     schedule_at(edge0 + 2, attack_base(1) | 32'h11, 16'd1500);
@@ -1123,6 +1209,52 @@
     ready_mode = READY_HIGH;
     wait_group(0, GROUP_WAIT);
     first_windows_after_reset();
+
+    // One-edge resets at the rank's last write-backs
+    watchdog_edges = edge_now + 6000 + LATE_RESET_COUNT * 13500;
+    late_reset_cuts();
+  endtask
+
+  // late_reset: one-edge core resets that reach the rank while it writes back the last
+  // baselines of a sweep. The clear after such a reset must still leave every baseline
+  // at its own address, so that equal bursts in the two windows that follow leave no
+  // excess. The cuts follow the RTL's timing: a sweep with no traffic commits its last
+  // bucket 524 cycles after its window ends, and a reset takes five edges from rst_n to
+  // the rank. They have to be moved if that timing changes.
+
+  localparam int LATE_RESET_FIRST = 517;
+  localparam int LATE_RESET_COUNT = 5;
+
+  // Traffic stops here, and the first cut ends the first window that has none
+  task automatic late_reset_cuts();
+    int     w;
+    longint cut;
+    set_traffic(1'b0, 0);
+    ready_mode = READY_HIGH;
+    w = open_window + 1;
+    for (int k = 0; k < LATE_RESET_COUNT; k++) begin
+      wait_window_open(w);
+      cut = window_start(w) + length_of[w] + LATE_RESET_FIRST + k;
+      at_edge(cut);
+      note($sformatf("one-edge core reset %0d cycles after a window end", LATE_RESET_FIRST + k));
+      core_reset_hold = 1'b1;
+      @(posedge core_clk);
+      core_reset_hold = 1'b0;
+      while (!epoch_active) begin
+        @(posedge core_clk);
+      end
+      repeated_burst(1);
+      repeated_burst(2);
+      wait_group(2, GROUP_WAIT);
+      expect_kept(2, 0);
+      w = 3;
+    end
+  endtask
+
+  task automatic test_late_reset();
+    watchdog_edges = 2000 + LATE_RESET_COUNT * 13500;
+    bring_up(make_config(WINDOW, 32'h0F13_161A, 32'h1122_3344, 60000, 5, 2));
+    late_reset_cuts();
   endtask
 
   // reset_ring: ring resets in mid-window, mid-frame, after two writes and in each ring
@@ -1880,6 +2012,8 @@
       "boundary":   test_boundary();
       "ring":       test_ring();
       "acl_drop":   test_acl_drop();
+      "backlog":    test_backlog();
+      "late_reset": test_late_reset();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
