@@ -88,14 +88,12 @@ cts-%: place-%
 route-%: cts-%
 	$(call orfs,$*) $(POST_PLACE) route
 
-# Timing ECO on the routed database, on demand and once for each route. Its
-# routing converged on the counter but not on the rank or the top, where each
-# attempt stopped on a pin of an untouched net (runs/fifth-pass.rst). Each
-# round extracts the routed
+# Timing ECO on the routed database, once for each route, part of the top's
+# build and on demand for the partitions. Each round extracts the routed
 # database in a session that writes only the SPEF (flow/lib/eco.tcl), then
 # repairs on it and routes the changes in a second session
-# (flow/lib/eco_route.tcl). A second round follows while endpoints are
-# left below the margins and the first one changed something. A pin that the
+# (flow/lib/eco_route.tcl). A second round follows while the first one left
+# endpoints below zero or pins over the slew limit. A pin that the
 # router finds without access point (DRT-1231) has its net routed again in the
 # next attempt.
 eco-%: route-%
@@ -116,6 +114,7 @@ eco-%: route-%
 	    done; \
 	    rm -f build/$*/results/5_5_eco_unroute.txt; \
 	    ! grep -q '^eco: nothing repaired' $$log || break; \
+	    ! grep -q '^eco after: 0 setup and 0 hold endpoints below zero, 0 pins over the slew limit' $$log || break; \
 	  done; \
 	  touch build/$*/results/5_route.eco; \
 	fi

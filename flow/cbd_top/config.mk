@@ -94,6 +94,15 @@ export CBD_BRANCH_SINK_BUFFER = BUFx4_ASAP7_75t_L
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/lib/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW)/cbd_top/partition_clocks.tcl
 
+# Timing ECO after routing (eco-cbd_top, ahead of the finish stage)
+# Routed wires took the timer's status_value bits 21 ps below their hold
+# figure after global routing (run T9), and three long scan-in port nets over
+# the slew limit. The repair keeps 10 ps of hold, and every wire is routed
+# again from the guides, since the incremental route of run T10 never
+# cleared its markers.
+export ECO_HOLD_MARGIN = 10
+export ECO_REROUTE_ALL = 1
+
 # Routing and final report
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # drop analysis.

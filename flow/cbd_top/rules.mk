@@ -25,7 +25,9 @@ $(RANK_VIEWS)/cbd_rank.lef:
 # Partition layouts for the merge, each with its own via names
 top_gds = $(foreach level,$(LEVELS),$(CURDIR)/build/cbd_top/parts/$(level).gds)
 
-final-cbd_top: $(top_gds)
+# The top's last hold and slew misses are repaired by ECO on the routed
+# database, ahead of the finish stage.
+final-cbd_top: $(top_gds) eco-cbd_top
 
 $(CURDIR)/build/cbd_top/parts/%.gds: build/%/final.gds $(FLOW_LIB)/gds_prefix.py
 	mkdir -p $(@D)

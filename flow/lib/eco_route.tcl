@@ -134,33 +134,45 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# Detailed routing with the stock stage's settings
-set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1]
-if {[env_var_exists_and_non_empty dbProcessNode]} {
-  lappend route_args -db_process_node $::env(dbProcessNode)
+# With ECO_REROUTE_ALL = 1 every wire goes and the router starts again from the
+# guides, which global routing kept for the nets it did not touch. On the top
+# (run T10) the incremental route stopped at 520 spacing markers on M1 and M2
+# that its passes never cleared, and then on pins of untouched nets without an
+# access point (DRT-1231).
+if {[dict size $touched] && [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: every wire destroyed ($destroyed nets), routed again from the guides"
 }
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
-  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+
+# Faster cells keep their footprint and pins, so a repair that only swapped
+# cells leaves the wires as they are.
+if {[dict size $touched]} {
+  set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+  detailed_route {*}[cbd_route_args $drc_report]
+  if {![design_is_routed]} {
+    error "eco_route: the design has unrouted nets"
+  }
+  set stream [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  puts "eco: $violations router violations"
+  if {$violations} {
+    error "eco_route: $violations router violations left ($drc_report)"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+} else {
+  puts "eco: no net to route again"
 }
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
-  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  error "eco_route: the design has unrouted nets"
-}
-set stream [open $drc_report]
-set violations [regexp -all -line {^\s*violation type} [read $stream]]
-close $stream
-puts "eco: $violations router violations"
-if {$violations} {
-  error "eco_route: $violations router violations left ($drc_report)"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -163,8 +163,8 @@ proc cbd_report {stage} {
       [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
   }
   puts $line
-  puts [format "eco %s: %d setup and %d hold endpoints below zero" $stage \
-    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  puts [format "eco %s: %d setup and %d hold endpoints below zero, %d pins over the slew limit" $stage \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [llength [cbd_slew_violators]]]
 }
 
 # Driver pins over their slew limit, from the checker's own report
@@ -203,4 +203,16 @@ proc cbd_repair_slew {buffer_name} {
     lappend resized $inst
   }
   return $resized
+}
+
+# Arguments of detailed_route as the stock stage gives them
+proc cbd_route_args {drc_report} {
+  set route_args [list -output_drc $drc_report -verbose 1]
+  foreach {variable option} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                             VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    if {[env_var_exists_and_non_empty $variable]} {
+      lappend route_args $option $::env($variable)
+    }
+  }
+  return $route_args
 }
