@@ -123,6 +123,8 @@ eco-%: route-%
 final-%: route-%
 	$(call orfs,$*) $(POST_PLACE) finish
 
+final-cbd_rank: eco-cbd_rank
+
 # Routed database, GDS, netlist, parasitics and constraints under the names
 # that the sign-off configuration reads
 handoff-%: final-%

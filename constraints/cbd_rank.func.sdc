@@ -22,7 +22,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets
-# Every port has a register at the pin here and one at the far end, a counter partition's on the sweep links and a top
+# Every port but cmd_ready (below) has a register at the pin here and one at the far end, a counter partition's on the sweep links and a top
 # register for the rest. Each partition keeps a quarter of the period (236 ps) and the top's wiring the middle half,
 # so 707 ps lie outside every port.
 source /opt/signoff/sdc.tcl
@@ -43,7 +43,12 @@ set_input_delay {*}$core -min 0 $control
 # Policer commands, to the top's skid buffer
 set_output_delay {*}$core -max 707 [get_ports {cmd_valid cmd_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay {*}$core -max 707 [get_ports cmd_ready]
+# cmd_ready is the one input that is not registered at the pin: it selects the
+# command register's hold for all 65 bits. The top drives it from its skid
+# register through one gate, which reaches this pin 306 ps after the mean clock
+# arrival at the slow corner (flat timing of runs T9 and K6), so the top gets
+# 600 ps and the select the rest.
+set_input_delay {*}$core -max 600 [get_ports cmd_ready]
 set_input_delay {*}$core -min 0 [get_ports cmd_ready]
 
 # Status, to the window timer

@@ -407,6 +407,15 @@ between partitions run register to register through the top. Each partition
 keeps a quarter of the period (236 ps) at its ports. Its SDC therefore sets
 707 ps of input and output delay, and the top's wiring gets the middle half.
 
+One port differs. The rank partition's ``cmd_ready`` is not registered at its
+pin, since it selects the hold of the 65-bit command register, and the select
+missed the partition's quarter of the period by about 4 ps in every routed
+rank run up to K6. The top drives the pin from its skid and reset registers
+through one AND gate, which reaches it 306 ps after the rank registers' mean
+clock arrival at the slow corner (flat timing of runs T9 and K6). The
+rank's SDC and sign-off configuration therefore give the top 600 ps for
+``cmd_ready`` and the select the remaining 343 ps. The minimum stays at 0.
+
 Note that the descriptor fanout from S1 to the four counters is a heavily
 loaded broadcast. Buffering it for the far column also speeds up the near
 branches, and hold at FF on the near counters must be checked again after each

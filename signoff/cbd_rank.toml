@@ -20,9 +20,17 @@ name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
 # Port budgets
-# Every port is registered at the pin on both sides of the boundary, and the sweep links run straight from the counter
+# Every port but cmd_ready is registered at the pin on both sides of the boundary, and the sweep links run straight from the counter
 # partitions. Each partition keeps a quarter of the period and the top's wiring the middle half, so three quarters
 # of the period lie outside every port: 0.707 ns in functional mode, 7.5 ns in shift.
+# cmd_ready alone is not registered at the pin, since it selects the command register's hold. The top drives it from
+# registers through one AND gate and reaches the pin 0.306 ns after the mean clock arrival at SS (flat timing of runs
+# T9 and K6), so the top's side gets 0.600 ns and the select the rest.
+[[timing.port]]
+name = ["cmd_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -18,8 +18,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../lib/partition.mk
 # tree, clocked ahead of the registers that write them.
 export CBD_MACRO_TAP = tree
 # Run K1 clocked the command register 76 ps ahead of the registers' mean
-# arrival, and its cmd_ready select missed setup by 41 ps.
-export CBD_LATE_GATES = u_list.u_command_gate.u_icg:2
+# arrival, and its cmd_ready select missed setup by 41 ps. Two buffers ahead
+# of its gate then put it 28 ps early (K6) and, on run K7's tree, 55.6 ps late
+# at SS, outside the port registers' window of 47.15 ps. With cmd_ready's
+# budget at 600 ps one buffer serves.
+export CBD_LATE_GATES = u_list.u_command_gate.u_icg:1
+# The link registers of lane 2 keep an LVT leaf buffer. Runs K4 to K7 made it
+# SLVT after routing for a port skew miss of K3, which left those registers
+# 12 ps after the mean in K7 and cost 8 ps of setup from sweep2_data.
 
 # Routing
 # A third buffer on the command gate took the command register's hold at the
@@ -27,11 +33,12 @@ export CBD_LATE_GATES = u_list.u_command_gate.u_icg:2
 # The misses that repair_timing leaves after global routing are repaired by
 # hand (grt_post.tcl) before detailed routing.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW)/lib/grt_post.tcl
-export CBD_GRT_HOLD_MARGIN = 8
+# Run K6 routed u_list.send_done_q 8 ps below its figure after global routing
+# (+2.8 to -5.3 ps at FF), so the hand repair there keeps the levels' 12 ps.
+export CBD_GRT_HOLD_MARGIN = 12
 
-# Final report
-# Runs K2 and K3 clocked the link register of lane 2 at 47.6 ps after the port
-# registers' mean arrival, 0.45 ps outside the window, so its leaf buffer is
-# SLVT.
-export PRE_FINAL_REPORT_TCL = $(FLOW)/lib/clock_leaf_vt.tcl
-export CBD_FAST_CLOCK_SINKS = lane\[2\].u_lane.link_last_q*
+# Timing ECO after routing (eco-cbd_rank, ahead of the finish stage). The
+# flow's extraction read run K8's worst hold 2.9 ps above sign-off's (+1.0
+# against -1.9 ps at FF), so the repair keeps 4 ps.
+export ECO_HOLD_MARGIN = 4
+export ECO_REROUTE_ALL = 1

@@ -29,9 +29,12 @@ top_gds = $(foreach level,$(LEVELS),$(CURDIR)/build/cbd_top/parts/$(level).gds)
 # database, ahead of the finish stage.
 final-cbd_top: $(top_gds) eco-cbd_top
 
+# The flow's merge does not depend on the partitions' layouts, so a new one
+# removes the top's merged GDS.
 $(CURDIR)/build/cbd_top/parts/%.gds: build/%/final.gds $(FLOW_LIB)/gds_prefix.py
 	mkdir -p $(@D)
 	klayout -b -r $(FLOW_LIB)/gds_prefix.py -rd source=$(CURDIR)/$< -rd target=$@
+	rm -f build/cbd_top/results/6_1_merged.gds build/cbd_top/results/6_final.gds
 
 # Placement gate, supplies of every partition instance included
 check-place-cbd_top:

@@ -22,7 +22,7 @@ cbd_report before
 # Placement and pins before the repair
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getWidth] {*}[$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getWidth] {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 set pins_before {}
 foreach net [$block getNets] {
@@ -64,7 +64,7 @@ if {!$swapped && !$inserted && !$resized} {
 cbd_report repaired
 
 # Only the new and the wider cells move while they are legalized. A faster
-# cell keeps its footprint and pins, so it stays where it is with its wires.
+# cell keeps its footprint and stays where it is.
 set new {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -76,13 +76,16 @@ foreach inst [$block getInsts] {
 cbd_place_new $new
 check_placement
 
-# Nets that gained or lost a pin, or whose pins moved, are routed again. The
-# other nets keep their wires and guides.
+# Nets that gained or lost a pin, or whose pins moved or changed master, are
+# routed again. The other nets keep their wires and guides. Run K8's
+# swap-only repair, which routed nothing, left 107 nets at the swapped cells'
+# pins open.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && \
-      [dict get $before $name] eq [list [[$inst getMaster] getWidth] {*}[$inst getLocation]]} {
+      [dict get $before $name] eq [list [[$inst getMaster] getWidth] {*}[$inst getLocation] \
+        [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -154,8 +157,6 @@ if {[dict size $touched] && [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_R
   puts "eco: every wire destroyed ($destroyed nets), routed again from the guides"
 }
 
-# Faster cells keep their footprint and pins, so a repair that only swapped
-# cells leaves the wires as they are.
 if {[dict size $touched]} {
   set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
   detailed_route {*}[cbd_route_args $drc_report]
