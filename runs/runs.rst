@@ -322,6 +322,42 @@ the working tree ahead of the commit named, with the settings that
      - 520 markers after two iterations
      - not reached
      - 28 hold buffers, 3 buffers resized
+   * - K7
+     - working tree ahead of 95366aa (``cmd_ready`` budget 600 ps)
+     - ``cbd_rank``
+     - FAIL (setup, port skew)
+     - -4.1 / not read
+     - +3.4
+     - 0, 0
+     - 0.39%
+     - 48,793
+   * - K8
+     - working tree ahead of 95366aa (from K7's placement)
+     - ``cbd_rank``
+     - FAIL (routing, LVS, parasitics: 107 nets open after the ECO's swaps; hold)
+     - +9.7 on open nets
+     - -1.9
+     - 0, 107 opens
+     - not read
+     - 57 cells swapped
+   * - T11
+     - 95366aa (ECO on a copy of T9)
+     - ``cbd_top``
+     - ECO routed clean; not signed off
+     - +15.6 in the ECO's extraction
+     - +9.9 in the ECO's extraction
+     - 0, not read
+     - not read
+     - 35 hold buffers, 3 buffers resized
+   * - T12
+     - 95366aa with the rank's working tree (on R6's and K7's views)
+     - ``cbd_top``
+     - FAIL (pending rows of T9's fixed misses; port skew); open: IR and DRC 'tool:', levels
+     - +17.9 / not read
+     - +7.7
+     - 0, 353 M4.W.3 markers
+     - 3.50% VDD
+     - 18,242 (160 hold buffers, 2 buffers resized in the ECO)
 
 Records
 -------
@@ -350,3 +386,6 @@ Records
   K6), why the top's clock lines came out slower after routing than in the
   tree step, the lines' new corridor, the top's runs T7 to T10 and the timing
   ECO stage; ``cbd_top_routed.png`` is now run T9.
+* ``sixth-pass.rst``: the rank's ``cmd_ready`` budget, runs K7 and K8, the
+  timing ECO that routes every wire again (T11), and the top's run T12;
+  ``cbd_top_routed.png`` is now run T12.

@@ -52,18 +52,18 @@ cbd_top,bench_desc_latency_cycles,5
 cbd_top,bench_desc_per_cycle,1
 cbd_top,bench_list_depth,48
 cbd_top,bench_window_close_cycles,579
-cbd_top,cell_area_um2,3352.31
+cbd_top,cell_area_um2,3348.17
 cbd_top,core_area_um2,62027.5
 cbd_top,desc_latency_spread_cycles,0
 cbd_top,die_area_um2,63174
 cbd_top,excepted_endpoints,828
 cbd_top,exceptions,24
-cbd_top,hold_slack_ns,-0.007008
+cbd_top,hold_slack_ns,0.007684
 cbd_top,max_delays_ns,27.15
 cbd_top,period_ns,0.943
-cbd_top,power_mw,108.461
-cbd_top,setup_slack_ns,0.011246
+cbd_top,power_mw,108.439
+cbd_top,setup_slack_ns,0.017947
 cbd_top,synth_cells,13432
 cbd_top,timed_endpoints,23788
 cbd_top,window_close_less_list_cycles,1044
-cbd_top,wire_length_um,213408
+cbd_top,wire_length_um,213323

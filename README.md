@@ -10,22 +10,26 @@ level `cbd_top` holds four placements of the counter partition `cbd_counter`
 (eight 128x64 two-port register files each) and one rank partition
 `cbd_rank` (four 256x32 SRAMs).
 
-![cbd_top routed, run T9: the four counters and the rank in blue under the M8/M9 supply mesh](runs/cbd_top_routed.png)
+![cbd_top routed, run T12: the four counters and the rank in blue under the M8/M9 supply mesh](runs/cbd_top_routed.png)
 
 The design is **not signed off**. The counter partition passes
-(`SIGNOFF PASS`, runs R5 and R6), and so does its ACL-drop ECO revision (runs
-E1 and E2), built from the routed counter by a script. The rank partition
-(runs K5 and K6) is open on two timing items at `cmd_ready` of 4.2 ps and
-5.3 ps. The top (run T9, on R6's and K6's views) now clocks the partitions
-from buffer lines that run clear of them, and its hold misses at the
-counters' inputs (T6: -42.0 ps) are gone. It misses hold by 7.0 ps at FF on
-eleven bits of its own timer register, and three port buffers are over the
-slew limit. The timing ECO stage repairs both in its estimate, but its
-routing did not converge on the top (run T10). The static IR drop that the
-command models with each partition's current at one point, and DRC markers
-on pins that the top's deck does not draw, stay open with 'tool:' rows. The
-top's ECO revision is not built. Every miss is listed in `signoff/pending`
-with its figure, and `runs/fifth-pass.rst` records the last pass.
+(`SIGNOFF PASS`, runs R5 and R6, and again with the new testbench cases), and
+so does its ACL-drop ECO revision (runs E1 and E2), built from the routed
+counter by a script. The rank partition now gives the top 600 ps of the
+`cmd_ready` budget, which cleared its old misses there. Its run K7 misses
+setup by 4.1 ps at one port register and the port registers' window by
+8.4 ps, both caused by clock edits that earlier runs had needed. Run K8,
+with those edits changed, met the window, but its timing ECO left 107 nets
+open at swapped cells; the stage now routes those nets again (run K8e,
+`runs/sixth-pass.rst`). The top (run T12, on R6's and K7's views) runs the
+timing ECO after routing, which routes every wire again, and its hold and
+slew misses are gone (setup +17.9 ps, hold +7.7 ps). It misses the port
+registers' window by 3.2 ps at 12 output registers. The static IR drop that
+the command models with each partition's current at one point, and DRC
+markers on pins that the top's deck does not draw, stay open with 'tool:'
+rows. The top's ECO revision is not built. Every miss is listed in
+`signoff/pending` with its figure, and `runs/sixth-pass.rst` records the last
+pass.
 
 ## Targets and measured results
 
@@ -36,33 +40,33 @@ typical-only views is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +4.1 ps (ECO revision +4.1 ps); rank -4.2 ps at 38 endpoints (pending); top +11.2 ps | R6, E2, K6, T9 |
-| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +3.9 ps (ECO revision +4.0 ps); rank -5.3 ps at 4 endpoints (pending); top -7.0 ps at FF on 11 endpoints of `u_timer.status_value`, -3.9 ps at TT, -1.2 ps at SS (pending) | R6, E2, K6, T9 |
+| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +4.1 ps (ECO revision +4.1 ps); rank -4.1 ps at one endpoint (pending); top +17.9 ps | R6, E2, K7, T12 |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +3.9 ps (ECO revision +4.0 ps); rank +3.4 ps; top +7.7 ps | R6, E2, K7, T12 |
 | Scan shift | 100 MHz | setup above +2.2 ns at every partition and +5.4 ns at the top; every chain shifts in the gate-level run | R4, K3, T4 |
-| Ring clock | 125 MHz, 3.6 ns port budgets | timed in the top's func mode; no ring path is among the misses | T9 |
-| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 16.3 ps; rank 45.3 ps; top within the window (T4: 52.8 ps) | R5, K5, T9 |
-| Slew | 320 ps data, 60 ps clock | top: the port buffers of `scan_in[9]` to `scan_in[11]` up to 383.8 ps at SS (pending), clock slew within its limit; partitions pass | R6, K6, T9 |
+| Ring clock | 125 MHz, 3.6 ns port budgets | timed in the top's func mode; no ring path is among the misses | T12 |
+| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 16.3 ps; rank 55.6 ps at 65 registers (pending; within the window in K8); top 50.4 ps at 12 registers (pending; within the window in T9) | R5, K7, K8, T12 |
+| Slew | 320 ps data, 60 ps clock | within the limits at every level (T9's three scan-in port buffers at 383.8 ps are BUFx6f after the top's ECO) | R6, K7, T12 |
 | Throughput | one descriptor per cycle | 1.000 | bench workload, R4, K3, T4 |
 | Descriptor latency | at most 5 cycles, fixed | 5 for every descriptor | bench, R4, K3, T4 |
 | Window close | 1,100 + LIST_DEPTH cycles | 1,092 against 1,148 at LIST_DEPTH 48 (worst case) | bench worst_case, targets |
-| Placed instances | about 110,000 | 101,421 standard cells, taps and fill apart (the top has 18,361, T4 32,881) | targets on R6, K6, T9 |
+| Placed instances | about 110,000 | 101,227 standard cells, taps and fill apart (the top has 18,242, the rank 48,793, each counter 8,548) | targets on R6, K7, T12 |
 | Starting utilization | 52% counter, 54% rank | 52.2%, 53.6%; routed, 80.8% and 65.2% with the macros | targets |
-| Top outline | about 2:1, long in x | 355.05 x 177.93 um | T9 |
+| Top outline | about 2:1, long in x | 355.05 x 177.93 um | T12 |
 | Channels between partitions | plain, at most 12 um | 12 um within each row; north counters on the die edge | targets |
 | Layers | partitions M1 to M6, top M7, M8/M9 power | as routed; the sign-off routing check holds the top's signals to M7 | R4, K3, T4 |
-| SLVT share | at most 25% per level | 1.2% counter, 1.1% rank, 1.2% top, of cells | targets on R6, K6, T9 |
-| Static IR drop | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73%, rank 0.31%; top 3.50% VDD and 3.26% VSS in the command's model (pending, 'tool:'), 1.25% on VDD and 1.64% on VSS with each partition's current on its vias (`make ir-top`) | R6, K6, T9 |
-| DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the partitions; LVS passes at the top; DRC at the top keeps 385 markers of M4.W.3, all on the supply bars of register files inside the counters (pending, 'tool:'; `make nested-pins`) | R6, K6, T9 |
+| SLVT share | at most 25% per level | 1.2% counter, 0.8% rank, 1.1% top, of cells | targets on R6, K7, T12 |
+| Static IR drop | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73%, rank 0.39%; top 3.50% VDD and 3.26% VSS in the command's model (pending, 'tool:'), 1.25% on VDD and 1.64% on VSS with each partition's current on its vias (`make ir-top`, T12) | R6, K7, T12 |
+| DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the partitions; LVS passes at the top; DRC at the top keeps 353 markers of M4.W.3 on the supply bars of register files inside the counters (pending, 'tool:'; `make nested-pins`) | R6, K7, T12 |
 | Coverage | 90% of lines and branches | 100% and 100% in the counter and the rank; the top's coverage check passes | R4, K3, T4 |
-| Mutants | 26 of 30 and 14 of 20 | counter 29/30 and 19/20, rank 30/30 and 20/20, top 29/30 and 16/20 | R3, K2, and a mutants-only run at c81e559 |
-| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins | scan shift and reset pass at every level and targets pass; flat timing passes across every boundary (func setup +58.3 ps at SS, hold +14.2 ps at FF) but misses setup by 0.8 ps at SS inside the rank and hold by 7.0 ps at FF on the top's timer (pending); `ir-top` (1.25% VDD, 1.64% VSS) and `nested-pins` (385 of 385) pass on T9; every bad-input rule fails as it must | `make gatesim flat-sta targets ir-top nested-pins` on R6, K6 and T9; the bad inputs with `make signoff` at 964bf8f |
+| Mutants | 26 of 30 and 14 of 20 | counter 29/30 and 19/20, rank 30/30 and 20/20, top 29/30 and 18/20 | `signoff run --only lock,design,bench,coverage,mutants` with the testbench of bef0513 |
+| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins | scan shift and reset pass at every level, targets pass, and flat timing passes (func setup +10.7 ps at SS, hold +3.9 ps at FF, across the boundaries +115.6 ps and +13.7 ps); `ir-top` and `nested-pins` as below | `make gatesim flat-sta targets ir-top nested-pins` on R6, K7 and T12; the bad inputs with `make signoff` at 964bf8f |
 | Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | 33 added, 15 removed, 0 moved; `frozen` and `equiv` pass; counter revision signed off; top revision not built | E1, E2 |
-| Sign-off | SIGNOFF PASS at every level | counter PASS, counter ECO revision PASS; rank OPEN (setup, hold); top not signed off (hold, slew, IR and DRC with 'tool:' rows, levels) | R6, E2, K6, T9 |
+| Sign-off | SIGNOFF PASS at every level | counter PASS, counter ECO revision PASS; rank FAIL (setup, port skew); top not signed off (port skew, IR and DRC with 'tool:' rows, levels) | R6, E2, K7, T12 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents; the RTL of all
-three levels at full size; the reference model and the twelve-run testbench;
+three levels at full size; the reference model and the testbench (twelve sign-off runs and two more cases);
 constraints for the func and shift modes; the flow from RTL to GDS for every
 level with scan, clock trees, routing, fill and hand-off views, driven by
 make, and rebuilt from an empty `build/` by one `make signoff`; the full
@@ -72,40 +76,37 @@ top IR and nested-pin checks, each seen to fail on a bad input.
 
 Open, each with its figure in `signoff/pending` or in the run records:
 
-- The rank's setup and hold misses on `cmd_ready` paths (4.2 ps and 5.3 ps,
-  runs K5 and K6). The select's window is only a few ps wide, because the
-  reference register of the port budgets and the ungated port registers scale
-  differently between FF and SS (`runs/third-pass.rst`). The timing ECO stage
-  takes them to +5.8 ps and -1.8 ps in its estimate (38 swaps, 33 hold
-  buffers), with `u_list.skid_valid_q` left short of setup room for a buffer,
-  but its routing stopped on DRT-1231 at pins of untouched nets in every
-  attempt.
-- The top's hold misses on `u_timer.status_value` (-7.0 ps at FF, run T9) and
-  its three port buffers of `scan_in[9]` to `scan_in[11]` over the slew limit
-  (383.8 ps). The ECO stage repairs both in its estimate (+6.5 ps of hold,
-  28 hold buffers and three BUFx6f), and its routing stopped the same way
-  (run T10, `runs/fifth-pass.rst`). The ECO stage converges on the counter
-  only, so it stays a stage run by hand. The top's ECO revision (the ECO
-  counter in all four placements) is not built.
-- The top's static IR drop, which the sign-off command (version 1.6d, runs T6
-  and T9) still reads at 3.5% with each partition's current at one node; the
-  project's own check reads 1.25% on VDD and 1.64% on VSS with the current on the partitions' feed
-  vias. DRC's 385 M4.W.3 markers lie on pins of the register files nested in
-  the counters, which the top's deck does not draw. Both items have 'tool:'
-  rows and an own check.
-- Flat timing of the hierarchy on T9 misses setup by 0.8 ps at SS inside the
-  rank, on a path that the rank's own run passes, and hold by 7.0 ps at FF on
-  the top's timer, as the top's own run does.
-- The partitions' wide hold repair (7,127 hold buffers in the rank) comes from
-  gated clock branches of different depth.
-- Seven mutant survivors have no test yet, although every level clears the
-  mutant bars (counter 29/30 and 19/20, top 29/30 and 16/20, the ECO revision
-  29/30 and 19/20). The macro hold-off under test_mode (counter and top) and
-  the counter's first-window settings delay can't be seen at the top's ports,
-  where the only bench stands; a first-window clear flag, a ring
-  configuration pull and a rank lane's reset were shown by probes to change
-  no port; the counter sweep's skid valid needs a bench that drives the
-  counter alone.
+- The rank. Its old misses at `cmd_ready` are gone since the top got 600 ps
+  of that budget (run K7). K7 misses setup by 4.1 ps from `sweep2_data[39]`,
+  after an SLVT leaf buffer that the flow added after routing, and the port
+  registers' window by 8.4 ps at the command register, behind two buffers
+  ahead of its gate. Run K8 dropped the swap and one buffer and met the
+  window, but its ECO swapped 57 cells without routing their nets and left
+  107 nets open. The stage now routes a swapped cell's nets again; its run
+  on K8's routed database (K8e) is recorded in `runs/sixth-pass.rst`. The
+  committed rank flow is K8's with that fix, so a clean build gives K8e.
+- The top's port registers miss their window by 3.2 ps at 12 output registers
+  of `u_through.desc_out_data` (run T12), which T9's tree met. T12 was built
+  on K7's views and signed off on them; a clean build builds the top on the
+  rank of the committed flow. The top's ECO revision (the ECO counter in all
+  four placements) is not built.
+- The top's static IR drop, which the sign-off command (version 1.6d, runs T6,
+  T9 and T12, and again on T9 at the start of the last pass) still reads at
+  3.5% with each partition's current at one node; the project's own check
+  reads 1.25% on VDD and 1.64% on VSS with the current on the partitions'
+  feed vias. DRC's 353 M4.W.3 markers lie on pins of the register files
+  nested in the counters, which the top's deck does not draw. Both items have
+  'tool:' rows and an own check.
+- The partitions' wide hold repair (some 7,000 hold buffers in the rank) comes
+  from gated clock branches of different depth.
+- Five mutant survivors have no test, although every level clears the mutant
+  bars. The macro hold-off under test_mode (counter 25, top 18) changes no
+  memory read in function, and the counter's first-window settings delay
+  (counter 104) and its sweep's skid valid (top 107) need a bench that drives
+  a counter alone; the ring configuration's re-arm (top 92) is equivalent.
+  The new `backlog` and `late_reset` cases caught the rank's lane count and
+  the top's clear flag and entry-gate reset; `late_reset` catches its mutant
+  at one reset offset only, which depends on the rank's pipeline timing.
 - The ECO's `[frozen]` table names the fifteen removed buffers by the names
   that R5's build gives them (R6's build gave the same), and its script
   repeats a few lines of the flow's own ECO scripts.
@@ -157,7 +158,11 @@ while the design has misses. The latest runs were built on a new machine
 from an empty `build/`, in one folder: the partitions (R6, E2 and K6) at
 commit 695cede, and the top (T9) from RTL to GDS with the flow of commit
 a553858. Each partition gave the figures of the run that it repeats exactly.
-The steps:
+In the last pass the rank was built from synthesis (K7) and again from its
+clock tree (K8, K8e), and the top from synthesis on K7's views (T12). A
+change of a partition's views makes the flow rebuild the top from synthesis,
+so the top was merged with another rank's layout by the flow's
+`do-gds-merged` step run by hand (`runs/sixth-pass.rst`). The steps:
 
     make views-cbd_counter views-cbd_rank     # partitions to GDS and hand-off views
     make signoff-cbd_counter signoff-cbd_rank signoff-cbd_counter_eco
