@@ -143,7 +143,7 @@ only its `SIGNOFF PASS` counts as signed off.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage and mutant checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, the patch of the ACL-drop revision and its function run, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took 21 minutes beside a layout run and ended `14 passed, 0 failed` at commit ebb468e. The layout and the full sign-off are not in CI; they take about three and a half hours.
+The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage and mutant checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, the patch of the ACL-drop revision and its function run, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took about 30 minutes beside a layout run and ended `14 passed, 0 failed` at commit 5384de0. The layout and the full sign-off are not in CI; they take about three and a half hours.
 
 Each level is built stage by stage under `build/<level>/`. `make signoff`
 chains every stage from a clean checkout to GDS, then the project's own checks
