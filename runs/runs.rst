@@ -340,6 +340,15 @@ the working tree ahead of the commit named, with the settings that
      - 0, 107 opens
      - not read
      - 57 cells swapped
+   * - K8e
+     - 6f96508 (ECO on K8's routing, by hand)
+     - ``cbd_rank``
+     - PASS
+     - +12.9 / +2,179
+     - +4.3
+     - 0, 0
+     - 0.38%
+     - 48,690
    * - T11
      - 95366aa (ECO on a copy of T9)
      - ``cbd_top``
@@ -386,6 +395,6 @@ Records
   K6), why the top's clock lines came out slower after routing than in the
   tree step, the lines' new corridor, the top's runs T7 to T10 and the timing
   ECO stage; ``cbd_top_routed.png`` is now run T9.
-* ``sixth-pass.rst``: the rank's ``cmd_ready`` budget, runs K7 and K8, the
+* ``sixth-pass.rst``: the rank's ``cmd_ready`` budget, runs K7, K8 and K8e, the
   timing ECO that routes every wire again (T11), and the top's run T12;
-  ``cbd_top_routed.png`` is now run T12.
+  ``cbd_top_routed.png`` is now run T12 and ``cbd_rank_routed.png`` run K8e.

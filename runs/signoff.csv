@@ -36,18 +36,18 @@ cbd_rank,bench_desc_latency_cycles,5
 cbd_rank,bench_desc_per_cycle,1
 cbd_rank,bench_list_depth,48
 cbd_rank,bench_window_close_cycles,579
-cbd_rank,cell_area_um2,6543.91
+cbd_rank,cell_area_um2,6525.45
 cbd_rank,core_area_um2,12284.4
 cbd_rank,die_area_um2,12767.9
 cbd_rank,excepted_endpoints,0
 cbd_rank,exceptions,4
-cbd_rank,hold_slack_ns,-0.005314
+cbd_rank,hold_slack_ns,0.004346
 cbd_rank,period_ns,0.943
-cbd_rank,power_mw,21.6132
-cbd_rank,setup_slack_ns,-0.004157
+cbd_rank,power_mw,21.5899
+cbd_rank,setup_slack_ns,0.012864
 cbd_rank,synth_cells,41970
 cbd_rank,timed_endpoints,27290
-cbd_rank,wire_length_um,218330
+cbd_rank,wire_length_um,216370
 cbd_top,bench_desc_latency_cycles,5
 cbd_top,bench_desc_per_cycle,1
 cbd_top,bench_list_depth,48

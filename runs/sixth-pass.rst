@@ -2,9 +2,9 @@ Sixth pass: the rank's command port and a clean ECO route
 =========================================================
 
 This pass moved the budget of the rank's ``cmd_ready`` to the top's side of
-the boundary, rebuilt the rank (K7, then K8 from its tree), made the timing
-ECO route every wire again, and built the top again with that ECO in its
-flow (T12).
+the boundary, rebuilt the rank (K7, then K8 from its tree and K8e from K8's
+routing), which now signs off, made the timing ECO route every wire again,
+and built the top again with that ECO in its flow (T12).
 
 The 'tool:' rows tried again
 ----------------------------
@@ -94,6 +94,59 @@ the new pins. A swapped cell's nets are now routed again like those of a
 moved one. The sign-off command also read K8's worst hold 2.9 ps below the
 flow's extraction (-1.9 against +1.0 ps), so the rank's ECO keeps 4 ps of
 hold.
+
+Run K8e
+~~~~~~~
+
+K8e is K8's routed database before its ECO, taken through the fixed stage
+with 4 ps of hold kept, by the stage's two scripts run by hand on a copy of
+the build folder at the Makefile's 6 threads, then the finish stage:
+
+::
+
+    eco before: slow setup -2.1 hold 23.4 fast setup 94.7 hold 1.0
+    eco: 57 cells made faster
+    eco: 1 hold buffers
+    eco: 109 nets to route again
+    eco: every wire destroyed (48371 nets), routed again from the guides
+    eco: 0 router violations
+    eco after: slow setup 2.8 hold 21.2 fast setup 95.4 hold 3.6
+
+The route took 63 minutes (16 GB). The rank's sign-off
+(``make signoff-cbd_rank SIGNOFF_ARGS=--record``, with K8e in
+``build/cbd_rank``) passes every item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - K6
+     - K7
+     - K8e
+   * - setup at SS
+     - -4.2 ps, 38 endpoints
+     - -4.1 ps, 1 endpoint
+     - +12.9 ps
+   * - hold at FF
+     - -5.3 ps, 4 endpoints
+     - +3.4 ps
+     - +4.3 ps
+   * - port skew at SS
+     - 45.3 ps
+     - 55.6 ps, 65 registers
+     - 31.9 ps
+   * - static IR drop
+     - 0.31%
+     - 0.39%
+     - 0.38%
+   * - cells
+     - 48,868
+     - 48,793
+     - 48,690
+
+The sign-off ended ``SIGNOFF PASS cbd_rank: 27 passed``, and its figures are
+in ``runs/signoff.csv``. The top was not built on K8e's views in this pass, so the top's levels item
+still reads K7's run.
 
 The timing ECO's route
 ----------------------
@@ -245,9 +298,8 @@ caught 29 of 30 and 18 of 20 mutants (T9: 16 of 20).
 Open
 ----
 
-* The rank's flow as committed (K8's settings, with the ECO routing swapped
-  cells' nets again) has run only as K8e, below. K7's misses stay in
-  ``signoff/pending`` while the top carries K7.
+* K8e was built from K8's routing by hand, not by one ``make`` from a clean
+  checkout. The committed rank flow gives that sequence.
 * The top's port registers' window, missed by 3.2 ps at 12 of the
   ``desc_out_data`` registers in T12, which T9's tree met.
 * T12 was built on K7's views. A clean build builds the top on the views of

@@ -15,13 +15,12 @@ level `cbd_top` holds four placements of the counter partition `cbd_counter`
 The design is **not signed off**. The counter partition passes
 (`SIGNOFF PASS`, runs R5 and R6, and again with the new testbench cases), and
 so does its ACL-drop ECO revision (runs E1 and E2), built from the routed
-counter by a script. The rank partition now gives the top 600 ps of the
-`cmd_ready` budget, which cleared its old misses there. Its run K7 misses
-setup by 4.1 ps at one port register and the port registers' window by
-8.4 ps, both caused by clock edits that earlier runs had needed. Run K8,
-with those edits changed, met the window, but its timing ECO left 107 nets
-open at swapped cells; the stage now routes those nets again (run K8e,
-`runs/sixth-pass.rst`). The top (run T12, on R6's and K7's views) runs the
+counter by a script. The rank partition now passes too (`SIGNOFF PASS`, run
+K8e: setup +12.9 ps, hold +4.3 ps), after the top got 600 ps of its
+`cmd_ready` budget, two clock edits of earlier runs were undone, and its
+timing ECO routed a last repair. K8e was built by hand from run K8's routing,
+and the top has not been built on its views yet. The top (run T12, on R6's
+and K7's views) runs the
 timing ECO after routing, which routes every wire again, and its hold and
 slew misses are gone (setup +17.9 ps, hold +7.7 ps). It misses the port
 registers' window by 3.2 ps at 12 output registers. The static IR drop that
@@ -40,11 +39,11 @@ typical-only views is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +4.1 ps (ECO revision +4.1 ps); rank -4.1 ps at one endpoint (pending); top +17.9 ps | R6, E2, K7, T12 |
-| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +3.9 ps (ECO revision +4.0 ps); rank +3.4 ps; top +7.7 ps | R6, E2, K7, T12 |
+| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +4.1 ps (ECO revision +4.1 ps); rank +12.9 ps (K7: -4.1 ps at one endpoint); top +17.9 ps | R6, E2, K8e, T12 |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +3.9 ps (ECO revision +4.0 ps); rank +4.3 ps (K7: +3.4 ps); top +7.7 ps | R6, E2, K8e, T12 |
 | Scan shift | 100 MHz | setup above +2.2 ns at every partition and +5.4 ns at the top; every chain shifts in the gate-level run | R4, K3, T4 |
 | Ring clock | 125 MHz, 3.6 ns port budgets | timed in the top's func mode; no ring path is among the misses | T12 |
-| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 16.3 ps; rank 55.6 ps at 65 registers (pending; within the window in K8); top 50.4 ps at 12 registers (pending; within the window in T9) | R5, K7, K8, T12 |
+| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 16.3 ps; rank 31.9 ps (K7: 55.6 ps at 65 registers); top 50.4 ps at 12 registers (pending; within the window in T9) | R5, K8e, T12 |
 | Slew | 320 ps data, 60 ps clock | within the limits at every level (T9's three scan-in port buffers at 383.8 ps are BUFx6f after the top's ECO) | R6, K7, T12 |
 | Throughput | one descriptor per cycle | 1.000 | bench workload, R4, K3, T4 |
 | Descriptor latency | at most 5 cycles, fixed | 5 for every descriptor | bench, R4, K3, T4 |
@@ -55,13 +54,13 @@ typical-only views is an estimate.
 | Channels between partitions | plain, at most 12 um | 12 um within each row; north counters on the die edge | targets |
 | Layers | partitions M1 to M6, top M7, M8/M9 power | as routed; the sign-off routing check holds the top's signals to M7 | R4, K3, T4 |
 | SLVT share | at most 25% per level | 1.2% counter, 0.8% rank, 1.1% top, of cells | targets on R6, K7, T12 |
-| Static IR drop | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73%, rank 0.39%; top 3.50% VDD and 3.26% VSS in the command's model (pending, 'tool:'), 1.25% on VDD and 1.64% on VSS with each partition's current on its vias (`make ir-top`, T12) | R6, K7, T12 |
+| Static IR drop | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73%, rank 0.38%; top 3.50% VDD and 3.26% VSS in the command's model (pending, 'tool:'), 1.25% on VDD and 1.64% on VSS with each partition's current on its vias (`make ir-top`, T12) | R6, K7, T12 |
 | DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the partitions; LVS passes at the top; DRC at the top keeps 353 markers of M4.W.3 on the supply bars of register files inside the counters (pending, 'tool:'; `make nested-pins`) | R6, K7, T12 |
 | Coverage | 90% of lines and branches | 100% and 100% in the counter and the rank; the top's coverage check passes | R4, K3, T4 |
 | Mutants | 26 of 30 and 14 of 20 | counter 29/30 and 19/20, rank 30/30 and 20/20, top 29/30 and 18/20 | `signoff run --only lock,design,bench,coverage,mutants` with the testbench of bef0513 |
 | Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins | scan shift and reset pass at every level, targets pass, and flat timing passes (func setup +10.7 ps at SS, hold +3.9 ps at FF, across the boundaries +115.6 ps and +13.7 ps); `ir-top` and `nested-pins` as below | `make gatesim flat-sta targets ir-top nested-pins` on R6, K7 and T12; the bad inputs with `make signoff` at 964bf8f |
 | Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | 33 added, 15 removed, 0 moved; `frozen` and `equiv` pass; counter revision signed off; top revision not built | E1, E2 |
-| Sign-off | SIGNOFF PASS at every level | counter PASS, counter ECO revision PASS; rank FAIL (setup, port skew); top not signed off (port skew, IR and DRC with 'tool:' rows, levels) | R6, E2, K7, T12 |
+| Sign-off | SIGNOFF PASS at every level | counter PASS, counter ECO revision PASS; rank PASS; top not signed off (port skew, IR and DRC with 'tool:' rows, levels, which reads the rank of T12, K7) | R6, E2, K8e, T12 |
 
 ## What is closed and what is open
 
@@ -76,15 +75,10 @@ top IR and nested-pin checks, each seen to fail on a bad input.
 
 Open, each with its figure in `signoff/pending` or in the run records:
 
-- The rank. Its old misses at `cmd_ready` are gone since the top got 600 ps
-  of that budget (run K7). K7 misses setup by 4.1 ps from `sweep2_data[39]`,
-  after an SLVT leaf buffer that the flow added after routing, and the port
-  registers' window by 8.4 ps at the command register, behind two buffers
-  ahead of its gate. Run K8 dropped the swap and one buffer and met the
-  window, but its ECO swapped 57 cells without routing their nets and left
-  107 nets open. The stage now routes a swapped cell's nets again; its run
-  on K8's routed database (K8e) is recorded in `runs/sixth-pass.rst`. The
-  committed rank flow is K8's with that fix, so a clean build gives K8e.
+- The rank's run K8e, which signs off, was built by hand from K8's routing
+  through the fixed ECO stage, not by one `make` from a clean checkout; the
+  committed flow gives that sequence. K7, on which T12 stands, misses setup
+  by 4.1 ps and the port registers' window by 8.4 ps (`runs/sixth-pass.rst`).
 - The top's port registers miss their window by 3.2 ps at 12 output registers
   of `u_through.desc_out_data` (run T12), which T9's tree met. T12 was built
   on K7's views and signed off on them; a clean build builds the top on the
