@@ -486,6 +486,11 @@ window starts in that cycle. Each descriptor is masked and hashed with the setti
 that it is counted in, so a change of the working copy never touches a
 descriptor of the previous window that is still in the pipeline.
 
+While ``test_mode`` and ``scan_en`` are both high no macro is read or written,
+so a descriptor that reaches C3 or C4 in that time is not counted.
+The outcome for a descriptor whose read and write fall on either side of a
+``scan_en`` edge is not defined.
+
 Counting
 --------
 

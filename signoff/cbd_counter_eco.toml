@@ -37,6 +37,15 @@ sdc = ["constraints/cbd_counter.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# Counter alone at its own ports
+# The top cannot raise cfg_valid in the cycle that the working copy changes, nor hold
+# back a sweep beat at will, so this bench drives both, with random back-pressure on
+# the sweep link and scan shifts in mid-traffic.
+[[extra_bench]]
+top = "cbd_counter_tb"
+files = ["tb/models/fakeregfile_128x64.v", "model/cbd_model_pkg.sv", "tb/cbd_counter_tb.sv"]
+plusargs = ["+test=counter +seed=1 +acl_drop", "+test=counter +seed=2 +acl_drop", "+test=counter +seed=3 +acl_drop"]
+
 # Port budgets
 # Every port is registered at the pin on both sides of the boundary, and the sweep link runs straight to the rank
 # partition. Each partition keeps a quarter of the period and the top's wiring the middle half, so three quarters
