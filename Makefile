@@ -161,7 +161,8 @@ signoff-%:
 # Every level from the RTL to GDS, the project's own checks and the full
 # sign-off of each level, then the own checks that read the top's sign-off
 # results. A failing step does not stop the others. The top's sign-off
-# follows the partitions', whose reports its levels check reads.
+# follows the partitions', whose reports its levels check reads, and each
+# revision's top follows its own counter.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory views-cbd_counter views-cbd_rank
@@ -170,6 +171,7 @@ signoff:
 	$(MAKE) --no-print-directory -k gatesim flat-sta targets || status=1; \
 	$(MAKE) --no-print-directory -k signoff-cbd_counter signoff-cbd_rank signoff-cbd_counter_eco || status=1; \
 	$(MAKE) --no-print-directory signoff-cbd_top || status=1; \
+	$(MAKE) --no-print-directory signoff-cbd_top_eco || status=1; \
 	$(MAKE) --no-print-directory -k ir-top ir-bad nested-pins nested-pins-bad || status=1; \
 	exit $$status
 

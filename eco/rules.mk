@@ -78,3 +78,33 @@ eco-cbd_counter: eco-rtl $(ECO_BUILD)/final_FF.lib
 
 # Sign-off of the ECO revision, by the Makefile's signoff-% rule
 signoff-cbd_counter_eco: eco-cbd_counter
+
+# Top of the ECO revision
+# The counter keeps its pins and outline, so the top's routed database,
+# netlist, parasitics and constraints are the base revision's. Only the merge
+# takes the ECO counter's layout.
+TOP_ECO := build/cbd_top_eco
+top_eco_orfs = $(call orfs,cbd_top) WORK_HOME=$(CURDIR)/$(TOP_ECO) \
+	RESULTS_DIR=$(CURDIR)/$(TOP_ECO)/results LOG_DIR=$(CURDIR)/$(TOP_ECO)/logs \
+	REPORTS_DIR=$(CURDIR)/$(TOP_ECO)/reports OBJECTS_DIR=$(CURDIR)/$(TOP_ECO)/objects
+
+.PHONY: eco-top
+
+$(TOP_ECO)/parts/cbd_counter.gds: $(ECO_BUILD)/final.gds $(FLOW_LIB)/gds_prefix.py
+	mkdir -p $(@D)
+	klayout -b -r $(FLOW_LIB)/gds_prefix.py -rd source=$(CURDIR)/$< -rd target=$(CURDIR)/$@
+
+$(TOP_ECO)/final.gds: $(TOP_ECO)/parts/cbd_counter.gds build/cbd_top/final.odb
+	rm -rf $(TOP_ECO)/results
+	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
+	cp build/cbd_top/results/6_final.def build/cbd_top/results/6_final.odb $(TOP_ECO)/results/
+	$(top_eco_orfs) ADDITIONAL_GDS="$(CURDIR)/$(TOP_ECO)/parts/cbd_counter.gds $(CURDIR)/build/cbd_top/parts/cbd_rank.gds" do-gds
+	cp $(TOP_ECO)/results/6_final.gds $@
+
+build/cbd_top/final.odb:
+	$(MAKE) --no-print-directory handoff-cbd_top
+
+eco-top: eco-cbd_counter $(TOP_ECO)/final.gds
+
+# Sign-off of the top's ECO revision, after the ECO counter's own
+signoff-cbd_top_eco: eco-top

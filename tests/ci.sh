@@ -65,6 +65,9 @@ step eco-rtl make eco-rtl
 step function-cbd_counter_eco signoff_step "$out/function-cbd_counter_eco.signoff.log" \
     run signoff/cbd_counter_eco.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
     --out "$out/signoff/cbd_counter_eco.function"
+step function-cbd_top_eco signoff_step "$out/function-cbd_top_eco.signoff.log" \
+    run signoff/cbd_top_eco.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
+    --out "$out/signoff/cbd_top_eco.function"
 
 # Counter through global placement, with its gate
 step place-cbd_counter make ci-place

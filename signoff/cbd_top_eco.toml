@@ -1,0 +1,112 @@
+# Top level, ACL-drop revision
+include = ["signoff/cbd_top.limits.toml", "signoff/cbd_top.bumps.toml"]
+design = "designs/cbd_top_eco.json"
+
+[files]
+synth = "build/cbd_top/synth.v"
+odb = "build/cbd_top/final.odb"
+gds = "build/cbd_top_eco/final.gds"
+
+# The counters take the ECO inside their own outline, so the top's database is
+# the base revision's and only its merged layout differs.
+[frozen]
+start = "build/cbd_top/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the ACL-drop ECO changes the counter partition only"
+
+[[goal]]
+figure = "eco_instances"
+value = "cells_added + cells_moved"
+max = 150
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cbd_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cbd_top.shift.sdc"]
+
+# Partition power at the top
+# The static drop is judged at the specification's macro power, 2.5 mW for each
+# register file and 1.5 mW for each SRAM, in place of the fake macros' Liberty
+# power (8.3 mW a register file). Each partition adds its own logic as its run
+# gives it: counter run R3 2.8 mW beside its register files, rank run K2
+# 3.7 mW beside its SRAMs.
+[power]
+macro_mw.cbd_counter = 22.8
+macro_mw.cbd_rank = 9.7
+
+# Hardened partitions
+[[macro]]
+name = "cbd_counter"
+lef = "build/cbd_counter_eco/final.lef"
+gds = "build/cbd_counter_eco/final.gds"
+lib = { slow = "build/cbd_counter_eco/final_SS.lib", typical = "build/cbd_counter_eco/final_TT.lib", fast = "build/cbd_counter_eco/final_FF.lib" }
+report = "build/signoff/cbd_counter_eco/report.json"
+
+[[macro]]
+name = "cbd_rank"
+lef = "build/cbd_rank/final.lef"
+gds = "build/cbd_rank/final.gds"
+lib = { slow = "build/cbd_rank/final_SS.lib", typical = "build/cbd_rank/final_TT.lib", fast = "build/cbd_rank/final_FF.lib" }
+
+# Memories inside the partitions
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, taken by the two-flop synchronizer in u_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "ring reset pin, taken by the two-flop synchronizer in u_ring_reset"
+
+# Ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["*transfer_acknowledge", "*config*changed", "*ring_down", "*status_request"]
+to = ["u_config.u_sync_*", "u_timer.u_sync_*"]
+reason = "handshake and state bits of the ring domain, each through its own cbd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*snapshot_*"]
+to = ["u_config.pending_*"]
+reason = "the ring holds its snapshot while its acknowledge is high, and the core loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*status_select", "*status_clear"]
+to = ["u_timer.select_held", "u_timer.clear_held"]
+reason = "the register choice is held beside the status request, and the core loads it on the synchronized request"
+
+# Core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["*transfer_request", "*core_down", "*status_acknowledge"]
+to = ["u_ring_config.u_sync_*", "u_ring_status.u_sync_*"]
+reason = "handshake and state bits of the core domain, each through its own cbd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*status_value"]
+to = ["u_ring_status.result"]
+reason = "the core holds the status value while its acknowledge is high, and the ring loads it on the synchronized acknowledge"
