@@ -83,6 +83,13 @@ include $(FLOW)/lib/clock_tree.mk
 export CBD_MAX_BUFFER_PERCENT = 50
 export CBD_PARTITION_MASTERS = cbd_counter cbd_rank
 export CBD_LINE_STEP = 40
+# The port-skew window counts from the mean arrival of all the top's
+# registers, 3,864 of which sit in the match table's gated branches (603.0 ps
+# on average at SS in run T12, against 573.5 for u_through). Run T12 clocked
+# the descriptor output registers up to 50.4 ps and the descriptor input
+# registers up to 45.8 ps ahead of that mean (window 47.15 ps), so each of
+# their leaf nets gets one buffer of its own, as run T4 had for the outputs.
+export CBD_LATE_REGISTERS = u_through.desc_out_data*:1 u_through.s1_data*:1
 # A scan hop inside one gated branch has 12 to 20 ps of hold at FF with the
 # tree just built, so the 30 ps margin of run T4 gave most of the 5,500 scan
 # flops a hold buffer (run T5 stopped at 9,773). The top repairs to the
