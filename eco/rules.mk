@@ -104,7 +104,16 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/parts/cbd_counter.gds build/cbd_top/final.odb
 build/cbd_top/final.odb:
 	$(MAKE) --no-print-directory handoff-cbd_top
 
-eco-top: eco-cbd_counter $(TOP_ECO)/final.gds
+# The revision's database is the base top's DEF read on the ECO counter's
+# abstract, so that its counters carry the LEF they are merged with.
+$(TOP_ECO)/final.odb: $(TOP_ECO)/final.gds $(ECO_BUILD)/final_FF.lib eco/top_relink.tcl
+	RELINK_LEFS="$(lefs) $(CURDIR)/$(ECO_BUILD)/views/cbd_counter.lef $(CURDIR)/build/cbd_rank/views/cbd_rank.lef" \
+	  RELINK_DEF=$(CURDIR)/$(TOP_ECO)/results/6_final.def RELINK_ODB=$(CURDIR)/$@ \
+	  openroad -no_splash -threads 4 -exit eco/top_relink.tcl >$(TOP_ECO)/logs/relink.log 2>&1 || \
+	  { tail -n 20 $(TOP_ECO)/logs/relink.log; exit 1; }
+	grep '^relink' $(TOP_ECO)/logs/relink.log
+
+eco-top: eco-cbd_counter $(TOP_ECO)/final.gds $(TOP_ECO)/final.odb
 
 # Sign-off of the top's ECO revision, after the ECO counter's own
 signoff-cbd_top_eco: eco-top

@@ -4,7 +4,7 @@ design = "designs/cbd_top_eco.json"
 
 [files]
 synth = "build/cbd_top/synth.v"
-odb = "build/cbd_top/final.odb"
+odb = "build/cbd_top_eco/final.odb"
 gds = "build/cbd_top_eco/final.gds"
 
 # The counters take the ECO inside their own outline, so the top's database is
