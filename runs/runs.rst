@@ -367,6 +367,51 @@ the working tree ahead of the commit named, with the settings that
      - 0, 353 M4.W.3 markers
      - 3.50% VDD
      - 18,242 (160 hold buffers, 2 buffers resized in the ECO)
+   * - R7
+     - fe2856c (new machine, empty build)
+     - ``cbd_counter``
+     - PASS (repeats R6)
+     - +4.1 / +2,268
+     - +3.9
+     - 0, 0
+     - 0.73%
+     - not read
+   * - E3
+     - fe2856c (ECO on R7)
+     - ``cbd_counter_eco``
+     - PASS (repeats E2)
+     - +4.1 / +2,268
+     - +4.0
+     - 0, 0
+     - 0.73%
+     - 33 added, 15 removed
+   * - K9
+     - fe2856c (new machine, empty build, ECO in the flow)
+     - ``cbd_rank``
+     - PASS (repeats K8e)
+     - +12.9 / +2,179
+     - +4.3
+     - 0, 0
+     - 0.38%
+     - 48,690
+   * - T13
+     - fe2856c (on R7's and K9's views)
+     - ``cbd_top``
+     - OPEN (IR and DRC 'tool:')
+     - +25.7 / +5,426
+     - +9.4
+     - 0, 385 M4.W.3 markers
+     - 3.50% VDD
+     - 18,757 (272 hold buffers at global route, 48 in the ECO)
+   * - ET1
+     - e0e885e (T13 with the ECO counters)
+     - ``cbd_top_eco``
+     - OPEN (IR and DRC 'tool:'; hold at 2 endpoints, pending)
+     - +25.7 / +5,426
+     - -21.8 at 2 endpoints
+     - 0, 385 M4.W.3 markers
+     - 3.50% VDD
+     - 18,757 (0 added or moved)
 
 Records
 -------
@@ -398,3 +443,7 @@ Records
 * ``sixth-pass.rst``: the rank's ``cmd_ready`` budget, runs K7, K8 and K8e, the
   timing ECO that routes every wire again (T11), and the top's run T12;
   ``cbd_top_routed.png`` is now run T12 and ``cbd_rank_routed.png`` run K8e.
+* ``seventh-pass.rst``: the rebuild of every level from an empty build
+  (R7, E3, K9), the top's port registers and run T13, the counter's own
+  testbench, and the top of the ECO revision (ET1); ``cbd_top_routed.png`` is
+  now run T13.
