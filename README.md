@@ -139,7 +139,7 @@ only its `SIGNOFF PASS` counts as signed off.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage and mutant checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, the patch of the ACL-drop revision and the function runs of its counter and top, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took about 20 minutes beside a layout run and ended `15 passed, 0 failed` at commit fe2856c. The layout and the full sign-off are not in CI; they took about four and a half hours in the last pass.
+The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage and mutant checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, the patch of the ACL-drop revision and the function runs of its counter and top, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took about 20 minutes beside a layout run and ended `15 passed, 0 failed` at commits fe2856c and e0e885e. The layout and the full sign-off are not in CI; they took about four and a half hours in the last pass.
 
 Each level is built stage by stage under `build/<level>/`. `make signoff`
 chains every stage from a clean checkout to GDS, then the project's own checks
