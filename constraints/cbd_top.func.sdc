@@ -45,10 +45,22 @@ set_input_delay {*}$core -max 470 [get_ports cmd_ready]
 set_input_delay {*}$core -min 0 [get_ports cmd_ready]
 
 # Class byte to the counters
-# The counters read in_class only in the ACL-drop revision, so their base views have no check on it. The top's path
-# to those pins is held to the counters' own budget for it (707 ps, 0 ps) so that it is timed from the base sign-off on.
+# The counters read in_class only in the ACL-drop revision, so their base views have no check on it. Setup is held
+# to the counters' own budget for it (707 ps).
 set_max_delay 707 -ignore_clock_latency -to [get_pins {u_counter*/in_class[*]}]
-set_min_delay 0 -ignore_clock_latency -to [get_pins {u_counter*/in_class[*]}]
+
+# Hold at the class pins is the counter views' requirement at their registered descriptor inputs: 90 ps after the
+# partition's clock pin, the largest hold_rising of in_dest, in_length and in_valid in the fast view (run R7). A
+# minimum delay with -ignore_clock_latency drops the partition's clock latency, and once the ECO counter's view added
+# its own check there it asked 89.4 ps from the launching register's clock pin (run ET1). A data check is a
+# zero-cycle check, whose hold compares the next launch with the reference edge, so its margin is one period more.
+set class_hold [expr {943 + 90}]
+foreach counter [get_cells u_counter*] {
+  set counter_name [get_full_name $counter]
+  foreach class_pin [get_pins "$counter_name/in_class\[*\]"] {
+    set_data_check -hold $class_hold -clock core_clk -from [get_pins $counter_name/core_clk] -to $class_pin
+  }
+}
 
 # Core scan chains 0 to 21, south edge
 set core_scan_in [get_ports {scan_in[21:0]}]

@@ -181,5 +181,12 @@ exist yet.
        bit 7 then meets an unbudgeted path that the frozen top cannot fix.
      - High
      - ``in_class`` is constrained with the same arrival limit as the
-       registered descriptor inputs at both levels.
-     - The counter's and the top's SDCs, and the early sign-off run in CI
+       registered descriptor inputs at both levels. The top's first hold
+       limit, a minimum delay that ignored clock latency, dropped the
+       counter's clock latency, and run ET1 then missed hold by 21.8 ps at
+       FF on bit 7 against the ECO counter's own check. The top now holds
+       each class pin with a data check of 90 ps after the counter's clock
+       pin, the counter views' largest hold at a registered descriptor input.
+     - The counter's and the top's SDCs, the early sign-off run in CI, and
+       ET1 timed again under the data check (hold +9.4 ps at FF, worst
+       path elsewhere, with nothing added at the top)

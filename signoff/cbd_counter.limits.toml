@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 108.00 x 42.39 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4579

@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 112.86 x 113.13 um, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12768

@@ -95,3 +95,8 @@ max = 0
 figure = "window_close_less_list_cycles"
 value = "bench_max_window_close_cycles - bench_list_depth"
 max = 1100
+
+# Outline at RTL freeze: 355.05 x 177.93 um, about 2:1, the partitions' outlines with 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 63175
