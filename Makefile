@@ -88,15 +88,14 @@ cts-%: place-%
 route-%: cts-%
 	$(call orfs,$*) $(POST_PLACE) route
 
-# Timing ECO on the routed database, once for each route, part of the top's
-# build and on demand for the partitions. Each round extracts the routed
-# database in a session that writes only the SPEF (flow/lib/eco.tcl), then
-# repairs on it and routes the changes in a second session
-# (flow/lib/eco_route.tcl). A second round follows while the first one left
-# endpoints below zero or pins over the slew limit. A pin that the
-# router finds without access point (DRT-1231) has its net routed again in the
-# next attempt.
-eco-%: route-%
+# Timing ECO on the routed database, once for each route, part of every
+# level's build. Each round extracts the routed database in a session that
+# writes only the SPEF (flow/lib/eco.tcl), then repairs on it and routes the
+# changes in a second session (flow/lib/eco_route.tcl). A second round
+# follows while the first one left endpoints below zero or pins over the slew
+# limit. A pin that the router finds without access point (DRT-1231) has its
+# net routed again in the next attempt.
+repair-%: route-%
 	if [ ! build/$*/results/5_route.eco -nt build/$*/results/5_3_fillcell.odb ]; then \
 	  rm -f build/$*/results/5_5_eco_unroute.txt build/$*/logs/5_4_eco_*.log build/$*/logs/5_5_eco_route_*.log; \
 	  for round in 1 2; do \
@@ -123,7 +122,8 @@ eco-%: route-%
 final-%: route-%
 	$(call orfs,$*) $(POST_PLACE) finish
 
-final-cbd_rank: eco-cbd_rank
+final-cbd_counter: repair-cbd_counter
+final-cbd_rank: repair-cbd_rank
 
 # Routed database, GDS, netlist, parasitics and constraints under the names
 # that the sign-off configuration reads
@@ -145,6 +145,15 @@ views-%: handoff-%
 	cp build/$*/views/$*_slow.lib build/$*/final_SS.lib
 	cp build/$*/views/$*_typical.lib build/$*/final_TT.lib
 	cp build/$*/views/$*_fast.lib build/$*/final_FF.lib
+
+# Clock arrival at the sinks by gated branch, at the tree (4_cts) or, with
+# SKEW_STAGE=6_final, on the routed parasitics
+SKEW_STAGE ?= 4_cts
+skew-%:
+	$(call orfs,$*) $(POST_PLACE) run RUN_SCRIPT=$(FLOW_LIB)/clock_skew.tcl SKEW_STAGE=$(SKEW_STAGE) \
+	  $(if $(filter 6_final,$(SKEW_STAGE)),SKEW_SPEF=$(CURDIR)/build/$*/results/6_final.spef) \
+	  RUN_LOG_NAME_STEM=skew_$(SKEW_STAGE) >/dev/null
+	grep -A400 '^branch' build/$*/logs/skew_$(SKEW_STAGE).log | grep -v '^\[' 
 
 # Picture of the routed level
 picture-%: handoff-%

@@ -1,11 +1,12 @@
 # ACL-drop ECO on the routed counter partition
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_base.odb 6_base.sdc
+source [file join $::env(FLOW_LIB) load_constrained.tcl]
+cbd_load_constrained 6_base.odb
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set micron [$block getDbUnitsPerMicron]
 
-# Constraints with the tree built, on the base's extracted parasitics
+# Parasitics of the base, extracted
 # The placement estimate under them serves the nets that the ECO adds.
 proc read_parasitics {} {
   estimate_parasitics -placement
@@ -14,9 +15,6 @@ proc read_parasitics {} {
   }
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(CBD_SDC)
-set_propagated_clock [all_clocks]
 read_parasitics
 puts [format "eco base: worst setup %.1f ps, worst hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 

@@ -21,3 +21,9 @@ export PDN_M5_WIDTH = 0.216
 # port budget's 236 ps at the slow one. Run R2 missed setup by 8.6 ps on
 # in_dest[10] behind four hold buffers, so the hold margin is 6 ps here.
 export HOLD_SLACK_MARGIN = 6
+
+# Run R8 balanced the gated branches toward the free registers (cts_post.tcl),
+# which moved the registers' mean arrival, and so the port budgets' reference,
+# 19 ps after the free register status_busy at SS. Its path from sweep_ready
+# then missed setup by 2.4 ps, so its leaf gets a buffer of its own.
+export CBD_LATE_REGISTERS = status_busy*:1

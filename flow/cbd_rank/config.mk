@@ -37,7 +37,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW)/lib/grt_post.tcl
 # (+2.8 to -5.3 ps at FF), so the hand repair there keeps the levels' 12 ps.
 export CBD_GRT_HOLD_MARGIN = 12
 
-# Timing ECO after routing (eco-cbd_rank, ahead of the finish stage). The
+# Timing ECO after routing (repair-cbd_rank, ahead of the finish stage). The
 # flow's extraction read run K8's worst hold 2.9 ps above sign-off's (+1.0
 # against -1.9 ps at FF), so the repair keeps 4 ps.
 export ECO_HOLD_MARGIN = 4

@@ -101,7 +101,7 @@ export CBD_BRANCH_SINK_BUFFER = BUFx4_ASAP7_75t_L
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/lib/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW)/cbd_top/partition_clocks.tcl
 
-# Timing ECO after routing (eco-cbd_top, ahead of the finish stage)
+# Timing ECO after routing (repair-cbd_top, ahead of the finish stage)
 # Routed wires took the timer's status_value bits 21 ps below their hold
 # figure after global routing (run T9), and three long scan-in port nets over
 # the slew limit. The repair keeps 10 ps of hold, and every wire is routed

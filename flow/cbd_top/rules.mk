@@ -27,7 +27,7 @@ top_gds = $(foreach level,$(LEVELS),$(CURDIR)/build/cbd_top/parts/$(level).gds)
 
 # The top's last hold and slew misses are repaired by ECO on the routed
 # database, ahead of the finish stage.
-final-cbd_top: $(top_gds) eco-cbd_top
+final-cbd_top: $(top_gds) repair-cbd_top
 
 # The flow's merge does not depend on the partitions' layouts, so a new one
 # removes the top's merged GDS.

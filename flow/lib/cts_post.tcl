@@ -117,6 +117,115 @@ if {[info exists ::env(CBD_BRANCH_SINK_BUFFER)]} {
   }
 }
 
+# Balance of gated branches
+# The builder puts the clock gates on a tree of their own beside the free
+# registers' tree and balances the two only roughly: rank run K9 had its gated
+# branches between 150 and 185 ps at FF and its free registers at 187 ps on
+# average, which took about 7,000 hold buffers. With CBD_BALANCE_TOLERANCE set,
+# each clock gate and each leaf buffer of the free tree whose registers come
+# earlier than the free registers' mean by more than the tolerance (ps) at both
+# FF and SS gets a BUFx4 ahead of its clock pin, one a round. A branch early
+# at FF only keeps its place, because the gates' branches and the free tree
+# scale differently between the corners, and a branch moved for FF alone can
+# come out late at SS, where setup binds.
+proc cbd_clock_driver {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+}
+
+proc cbd_mean_arrival {pins property} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin $property]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Whether a tree buffer drives registers only
+proc cbd_leaf_only {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Registers by clock gate, and the free ones by leaf buffer
+proc cbd_branch_groups {} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set leaf [cbd_clock_driver [$inst findITerm CLK]]
+    set driver $leaf
+    set gate ""
+    while {$driver ne ""} {
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set gate $driver
+        break
+      }
+      set driver [cbd_clock_driver [$driver findITerm A]]
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    if {$gate ne ""} {
+      dict lappend groups [list gate [$gate getName]] $pin
+    } elseif {$leaf ne "" && [cbd_leaf_only $leaf]} {
+      dict lappend groups [list leaf [$leaf getName]] $pin
+    }
+  }
+  return $groups
+}
+
+if {[info exists ::env(CBD_BALANCE_TOLERANCE)]} {
+  set tolerance $::env(CBD_BALANCE_TOLERANCE)
+  set_propagated_clock [all_clocks]
+  set inserted 0
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set groups [cbd_branch_groups]
+    set free {}
+    dict for {key pins} $groups {
+      if {[lindex $key 0] eq "leaf"} {
+        lappend free {*}$pins
+      }
+    }
+    set target_fast [cbd_mean_arrival $free arrival_min_rise]
+    set target_slow [cbd_mean_arrival $free arrival_max_rise]
+    set early {}
+    dict for {key pins} $groups {
+      if {$target_fast - [cbd_mean_arrival $pins arrival_min_rise] > $tolerance &&
+          $target_slow - [cbd_mean_arrival $pins arrival_max_rise] > $tolerance} {
+        lappend early $key
+      }
+    }
+    if {![llength $early]} {
+      break
+    }
+    foreach key $early {
+      lassign $key kind name
+      set pin [expr {$kind eq "gate" ? "$name/CLK" : "$name/A"}]
+      set label [string map {\\ {} . _ / _ [ _ ] _ $ _} $name]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] \
+        -buffer_name clkbuf_balance_${round}_$label -net_name clknet_balance_${round}_$label
+      incr inserted
+    }
+  }
+  estimate_parasitics -placement
+  set means_fast {}
+  set means_slow {}
+  dict for {key pins} [cbd_branch_groups] {
+    lappend means_fast [cbd_mean_arrival $pins arrival_min_rise]
+    lappend means_slow [cbd_mean_arrival $pins arrival_max_rise]
+  }
+  puts [format "cts_post: %d balance buffers in %d rounds toward %.1f ps (FF) and %.1f ps (SS)" \
+    $inserted $round $target_fast $target_slow]
+  puts [format "cts_post: branch means now %.1f to %.1f ps (FF), %.1f to %.1f ps (SS)" \
+    [tcl::mathfunc::min {*}$means_fast] [tcl::mathfunc::max {*}$means_fast] \
+    [tcl::mathfunc::min {*}$means_slow] [tcl::mathfunc::max {*}$means_slow]]
+}
+
 # Late clock gates
 # A gated branch whose registers come out well ahead of the mean arrival
 # (CBD_LATE_GATES, gate instance and buffer count) gets buffers ahead of its

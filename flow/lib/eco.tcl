@@ -1,13 +1,9 @@
 # Timing of the routed database on extracted parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source [file join $::env(FLOW_LIB) load_constrained.tcl]
+cbd_load_constrained 5_route.odb
 set results $::env(RESULTS_DIR)
 source [file join $::env(FLOW_LIB) repair_paths.tcl]
-
-# Constraints with the tree built, as after the clock tree
-set ::clock_tree_built 1
-read_sdc $::env(CBD_SDC)
-set_propagated_clock [all_clocks]
 
 # Extraction rewrites every wire of the block in the order of its connections
 # and drops the router's patches (13,542 of them on the counter). A database

@@ -1,14 +1,10 @@
 # Timing ECO on the routed database: repair, placement and routing in one session
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source [file join $::env(FLOW_LIB) load_constrained.tcl]
+cbd_load_constrained 5_route.odb
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 source [file join $::env(FLOW_LIB) repair_paths.tcl]
-
-# Constraints with the tree built, as after the clock tree
-set ::clock_tree_built 1
-read_sdc $::env(CBD_SDC)
-set_propagated_clock [all_clocks]
 
 # Parasitics from eco.tcl, read once for each corner so that the fast corner
 # does not get the slow corner's wire delays. The placement estimate under

@@ -2,7 +2,9 @@
 # The flops are cut by x into one vertical strip per chain. Each chain runs
 # away from the pin edge through the west half of its strip and back through
 # the east half, in bands of eight rows taken alternately west and east, so
-# that both of its ends lie near its scan pins.
+# that both of its ends lie near its scan pins. The flops of each clock gate
+# then follow each other in that order, since a shift hop between two gated
+# branches shares little of the clock tree and needed a hold buffer at FF.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -36,6 +38,32 @@ proc serpentine {flops band away} {
   return $result
 }
 
+# Clock gate or port that clocks a flop
+proc clock_source {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [[$driver getInst] getName]
+}
+
+# A chain's flops grouped by clock source, each group at the mean position of
+# its flops in the chain and in chain order inside
+proc clock_gate_order {chain} {
+  set positions {}
+  set index 0
+  foreach inst $chain {
+    dict lappend positions [clock_source $inst] $index
+    incr index
+  }
+  set keys {}
+  foreach inst $chain {
+    set indexes [dict get $positions [clock_source $inst]]
+    lappend keys [list $inst [expr {[tcl::mathop::+ {*}$indexes] / double([llength $indexes])}]]
+  }
+  return [lmap entry [lsort -real -index 1 $keys] {lindex $entry 0}]
+}
+
 # Scan flops by position
 set flops {}
 foreach inst [$block getInsts] {
@@ -55,6 +83,7 @@ for {set i 0} {$i < $chains} {incr i} {
   set chain [concat \
     [serpentine [lrange $strip 0 [expr {$half - 1}]] $band $pins_north] \
     [serpentine [lrange $strip $half end] $band [expr {!$pins_north}]]]
+  set chain [clock_gate_order $chain]
 
   stitch_chain $i $chain $buffer
 }

@@ -13,16 +13,8 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# Constraints with the tree built and without port drivers
-# write_timing_model counts a driving cell into every arc, so the command is
-# set aside while the SDC is read.
-set ::clock_tree_built 1
-rename set_driving_cell set_driving_cell_unused
-proc set_driving_cell {args} {}
-read_sdc $::env(MODE_SDC)
-rename set_driving_cell ""
-rename set_driving_cell_unused set_driving_cell
-set_propagated_clock [all_clocks]
+source [file join $::env(FLOW_LIB) view_constraints.tcl]
+cbd_read_view_constraints $::env(MODE_SDC)
 set_clock_latency -source 0 [all_clocks]
 
 report_worst_slack -max
