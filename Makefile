@@ -214,6 +214,7 @@ include tests/flat/rules.mk
 include tests/drc/rules.mk
 include tests/ir/rules.mk
 include eco/rules.mk
+include flow/handoff.mk
 
 # Checks run on every landing
 .PHONY: ci

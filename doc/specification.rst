@@ -30,66 +30,55 @@ The block is built in ASAP7 as a top level with two hardened partitions.
      - Module
      - Instances
      - Macros per instance
-     - Placed cells (run P48)
-     - Locked planned size (cells)
+     - Routed cells
+     - Planned size for sign-off (cells)
    * - Top
      - ``cbd_top``
      - 1
      - none of its own
-     - 14,235
+     - 18,757 (run T13)
      - 20,000
    * - Counter partition
      - ``cbd_counter``
      - ``u_counter0`` to ``u_counter3``
      - 8 x ``fakeregfile_128x64``
-     - 7,642
+     - 8,548 (run R7)
      - 40,000
    * - Rank partition
      - ``cbd_rank``
      - ``u_rank``
      - 4 x ``fakeram7_256x32``
-     - 40,235
+     - 48,690 (run K9)
      - 40,000
 
-The whole block is about 110,000 placed instances with 36 macros. We count
-the standard cells of the routed levels (logic, buffers, clock cells and hold
-buffers), summed over the top, the four counter placements and the rank
-partition. Tap, endcap, filler and decap cells are reported apart.
+We count the standard cells of the routed levels (logic, buffers, clock cells
+and hold buffers), summed over the top, the four counter placements and the
+rank partition. Tap, endcap, filler and decap cells are reported apart. The
+sign-off size check holds each level's synthesized netlist to at most 1.5
+times its planned size in the table. The size of the whole block and its
+derivation are given under "Sizes and margins".
 
 The one sizing parameter is ``LIST_DEPTH`` (the define ``CBD_LIST_DEPTH``, 16
 to 48), which is set to 48. It sets both the length of the rank partition's
 sorted list and the number of entries in the top's match table, and a policer
-slot is simply a list position. The plan aimed at 110,000 placed instances
-with 20,000 cells per partition and 10,000 at the top, and a list of 32. The
-first synthesis and placement gave 73,118 placed cells at 32, because the
-counter came out at a third of its estimate (the runs record on sizing has the
-figures). Each list entry adds about 560 cells to the rank and 190 to the top,
-so the depth went to 48, the setting nearest the plan. Run P48 then placed
-85,038 cells, and for a while this document gave that as the block's size.
-That count was taken before the clock trees and hold repair, which the
-definition above includes; the routed levels of runs R3, K2 and T3 hold
-105,777 cells, so the plan's figure stands. Nothing is padded or cut to reach
-a size.
+slot is simply a list position.
 
 Floorplan
 ---------
 
-The top is a rectangle of about 2:1, long in x, which is the direction of
-data flow. Descriptors enter at the west edge and leave at the east edge. The
-partitions stand in two rows with a spine between them. The table gives the
-arrangement with the plan's outlines (counter 108 x 74 um, rank 86 x 74 um).
-The outlines set from synthesis are smaller and different in shape: in run
-P48 the counter is 108 x 42.39 um, the rank 112.86 x 113.13 um and the top
-355.05 x 177.93 um, with the same rows, orientations and 12 um channels. The
-floorplan script computes every position from the partitions' abstracts.
-Because the rank is taller than the counters, the north counters stand with
-their macros on the north die edge (y 134.46 to 176.85 um from run T2 on),
-and the band between the spine and them holds top-level cells like the
-spine.
+The top is a rectangle of 355.05 by 177.93 um, long in x, which is the
+direction of data flow. Descriptors enter at the west edge and leave at the
+east edge. The partitions stand in two rows with a spine between them, and
+12 um channels separate the partitions of a row. The floorplan script computes
+every position from the partitions' abstracts, and the table gives the
+positions of run T13. Because the rank partition (113.13 um) is much taller
+than the counters (42.39 um), the north counters stand with their macros on
+the north die edge, and the band between the spine and them holds top-level
+cells like the spine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 12 10 46
+   :widths: 18 16 16 10 40
 
    * - Region
      - x (um)
@@ -97,46 +86,53 @@ spine.
      - Orientation
      - Content
    * - ``u_counter0``
-     - 0 to 108
-     - 94 to 168
+     - 1.10 to 109.10
+     - 134.46 to 176.85
      - MX
      - Counter placement 0
    * - ``u_counter1``
-     - 120 to 228
-     - 94 to 168
+     - 121.10 to 229.10
+     - 134.46 to 176.85
      - MX
      - Counter placement 1
    * - ``u_rank``
-     - 240 to 326
-     - 94 to 168
+     - 241.10 to 353.96
+     - 63.72 to 176.85
      - R0
      - Rank partition
-   * - Spine
-     - 0 to 326
-     - 74 to 94
+   * - Band above the spine
+     - 1.08 to 241.10
+     - 63.72 to 134.46
      -
-     - S1 to S3 of the through path, the descriptor fanout, the four sweep
-       links, and the configuration and scan wiring of the counters
+     - S1 and S2 of the through path beside the descriptor pins, top-level
+       wiring
+   * - Spine
+     - 1.08 to 241.10
+     - 43.47 to 63.72
+     -
+     - S2 and S3 of the through path, the descriptor fanout, the four sweep
+       links, the configuration and scan wiring of the counters, and at its
+       east end the window timer, configuration copies and ring node
    * - ``u_counter2``
-     - 0 to 108
-     - 0 to 74
+     - 1.10 to 109.10
+     - 1.08 to 43.47
      - R0
      - Counter placement 2
    * - ``u_counter3``
-     - 120 to 228
-     - 0 to 74
+     - 121.10 to 229.10
+     - 1.08 to 43.47
      - R0
      - Counter placement 3
    * - East region
-     - 240 to 326
-     - 0 to 74
+     - 241.10 to 353.97
+     - 1.08 to 63.72
      -
-     - Match table, S4 and S5, command register and skid buffer, window
-       timer, configuration copies and ring node
+     - Match table, S4 and S5, command register and skid buffer
 
-The channels between the partitions of a row (x 108 to 120 and 228 to 240)
-are 12 um wide and plain, holding only top-level wiring and repeaters. No
-channel between partitions may be wider than 12 um.
+The channels between the partitions of a row (x 109.10 to 121.10 and 229.10
+to 241.10) are 12 um wide and plain, holding only top-level wiring and
+repeaters. No channel between partitions may be wider than 12 um. The
+content column gives where the top's registers lie in T13.
 
 Partition abstracts
 ~~~~~~~~~~~~~~~~~~~
@@ -164,9 +160,12 @@ Top-level pins
 
 Because the partitions block M1 to M6 over their whole area, the top can reach
 a die edge only where no partition lies on it. The descriptor inputs therefore
-lie on the west edge within the spine (y 74 to 94), the descriptor outputs and
-policer command ports on the east edge between y 0 and 94, and the ring,
-clock, reset and test ports on the south edge between x 240 and 326.
+lie on the west edge between the south and north counters, the descriptor
+outputs and policer command ports on the east edge below the rank partition,
+and the ring, clock, reset and test ports on the south edge below the rank
+partition. The floorplan script spreads each group evenly along its stretch of
+edge, 2 um clear of the partitions' corners. The pin ranges of run T13 are
+given in the Poitiers-CBD integration notes under "Outline and pins".
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -216,76 +215,126 @@ added.
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-The outlines follow from the cell estimates, the macro sizes and the starting
-utilization, which is standard-cell area over core area less macro area. It is
-52% in the counter partition and 54% in the rank partition. We take an average
-cell area from the kit's standard-cell LEF for a plausible mix of a
-scan-ready, repaired netlist.
+The outlines were set from the first synthesis and placement. Starting
+utilization is standard-cell area over core area less macro area, measured at
+the floorplan with the scan flops swapped in and tie cells included. It is
+52% in the counter partition and 54% in the rank partition. The requirements
+set no utilization for the top, and its outline follows from the partitions
+and the 2:1 shape.
+
+Cell counts
+^^^^^^^^^^^
+
+The requirements estimate about 110,000 placed instances, from 20,000 cells
+for each partition, with the counter counted four times, and 10,000 for the
+top's own logic. The first synthesis, at a ``LIST_DEPTH`` of 32, and its
+placement (run P32) gave 73,118 placed cells. The counter came out at about a
+third of its estimate, because its macros hold all of its state and its logic
+is a few pipeline registers, two hashes, two loops and the sweep. The rank
+partition and the top grow with ``LIST_DEPTH``, by about 560 and 190 placed
+cells per entry, so no depth in the range of 16 to 48 reaches 110,000. We
+therefore set ``LIST_DEPTH`` to 48, the top of its range and the setting
+nearest the estimate (run P48). Clock trees, hold repair and routing then
+added about a fifth.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cells
-     - Share
-     - Area (um\ :sup:`2`)
-   * - Scan flops (``SDFHx1``)
-     - 16%
-     - 0.365
-   * - Clock gates (``ICGx1``)
-     - 0.5%
-     - 0.262
-   * - Inverters (``INVx1``, ``INVx2``)
-     - 12%
-     - 0.051
-   * - Buffers (``BUFx2``, ``BUFx4``)
-     - 12%
-     - 0.088
-   * - Two-input NAND, NOR, AOI21, OAI21 (xp33 to xp5)
-     - 30%
-     - 0.066
-   * - AND2, OR2, AO21, AO22, OAI22
-     - 12%
-     - 0.096
-   * - XOR2, XNOR2 (xp5)
-     - 12%
-     - 0.131
-   * - ``FAx1``, ``HAxp5``, ``MAJIxp5``
-     - 5.5%
-     - 0.146
-   * - Weighted average
-     - 100%
-     - 0.131
+   * - Level
+     - Synthesis, depth 32
+     - Placed, P32
+     - Synthesis, depth 48
+     - Placed, P48
+     - Routed
+   * - ``cbd_counter``
+     - 7,023
+     - 7,642
+     - 6,978 (R7)
+     - 7,642
+     - 8,548 (R7)
+   * - ``cbd_rank``
+     - 32,672
+     - 31,337
+     - 41,970 (K9)
+     - 40,235
+     - 48,690 (K9)
+   * - ``cbd_top``
+     - 10,609
+     - 11,213
+     - 13,432 (T13)
+     - 14,235
+     - 18,757 (T13)
+   * - Block, counter four times
+     - 71,373
+     - 73,118
+     - 83,314
+     - 85,038
+     - 101,639
 
-Partition and top outlines
-^^^^^^^^^^^^^^^^^^^^^^^^^^
+The corrected planned size of the block is therefore about 102,000 placed
+instances, against the requirements' estimate of about 110,000. The
+difference lies in the counter partition, whose four placements hold about
+34,000 cells instead of 80,000. A longer list in the rank partition and the
+top makes up only part of it, and nothing is padded or cut to reach a size.
 
-At this average, 20,000 cells take 2,620 um\ :sup:`2`. The macros take
-8 x 8.36 x 33.6 = 2,247 um\ :sup:`2` in a counter and
+Partition outlines
+^^^^^^^^^^^^^^^^^^
+
+The macros take 8 x 8.36 x 33.6 = 2,247 um\ :sup:`2` in a counter and
 4 x 8.36 x 42.0 = 1,404 um\ :sup:`2` in the rank partition.
 
 The counter's width is set by its macro row. Its core is inset 1.08 um from
 each edge, which leaves 108 - 2.16 = 105.84 um. The eight macros take 8 x 8.36
 = 66.88 um of it, which leaves (105.84 - 66.88) / 4 = 9.74 um for each of the
-four loop channels. At 52% the cells need 2,620 / 0.52 = 5,038 um\ :sup:`2`,
-and with the macros the core must be 7,286 um\ :sup:`2`. At 105.84 um that is
-a core height of 68.8 um, or an outline of 108 by 71.0 um. The planned 74 um
-row leaves 3 um in hand, and the counter would start at 48.9% on this
-estimate.
+four loop channels. The height sets 52% at the floorplan, with 1,046.0
+um\ :sup:`2` of cells in 105.84 x 40.23 um of core less the macros. The
+counter is therefore 108.00 x 42.39 um (4,578 um\ :sup:`2`), and run P48 read
+52.3% at its start. The macros stand 33.6 um tall in that core, so the loop
+channels and the 6.6 um of core above the macros hold all of the logic.
 
-The rank partition needs 2,620 / 0.54 + 1,404 = 6,256 um\ :sup:`2` of core. At
-the row's core height of 71.84 um this is 87.1 um of core width, or an outline
-of about 89 by 74 um. At the planned 86 um the rank would start at 57% on this
-estimate, and an 89 um rank makes the top 108 + 12 + 108 + 12 + 89 = 329 um
-long. Both differences lie within the error of a cell estimate made before
-synthesis, and we keep the planned outline until synthesis gives real areas.
-The cell counts and outlines are set again from the first synthesis and
-placement. The row height then follows the counter (width held at 108 um) and
-the rank width follows its area at that height. The figures from those runs
-will be added to this section.
+The rank partition's cells take 5,870 um\ :sup:`2` at the floorplan at a
+``LIST_DEPTH`` of 48. At 54%, and with the macros, its core needs about
+12,275 um\ :sup:`2`. We made it square, 110.7 x 110.97 um, which gives a die
+of 112.86 x 113.13 um (12,768 um\ :sup:`2`) and 53.9% at the start of run
+P48. A rank partition 74 um tall, as first planned, would be about 171 um
+long and would make the top close to 3:1.
 
-The top's own 10,000 cells take about 1,310 um\ :sup:`2`, which the spine
-(6,520 um\ :sup:`2`) and the east region (6,364 um\ :sup:`2`) hold at low
-density. The top is limited by wiring, not by area.
+Top outline
+^^^^^^^^^^^
+
+The floorplan script computes the top's outline from the partitions'
+abstracts. The width holds two counters, the rank partition and two 12 um
+channels, with the 1.08 um margins and each partition on an M5 track, which
+gives 355.05 um. The height is the largest of three figures:
+
+* the south counter, a 20 um spine and the rank partition stacked, with the
+  margins (42.39 + 20 + 113.13 + 2.16 = 177.68 um)
+* half the width, for the 2:1 shape (177.53 um)
+* the height at which the top's cells fill 40% of the area beside the
+  partitions (107.6 um in run T13)
+
+The stack sets it, rounded up to whole rows of 0.27 um. The top is therefore
+355.05 x 177.93 um (63,174 um\ :sup:`2`). The stack and the 2:1 shape give
+nearly the same height, so neither could be lowered alone.
+
+The partitions take 31,080 um\ :sup:`2`, about half of the top, and the top's
+logic needs little of the rest. The descriptor crosses the block from west to
+east, so both rows run the full width, and the short counters leave a wide
+area west of the rank partition between the south and north counters (y 43.47
+to 134.46 um). The spine proper is the 20.25 um below the rank partition's
+south edge, and the band above it carries little but the through path's first
+stages and wiring. Most of this area is filler.
+
+In run T13 the top's 18,757 standard cells take 3,384 um\ :sup:`2`. The core
+is 352.89 x 175.77 um (62,027 um\ :sup:`2`), and the partition outlines
+cover 31,080 um\ :sup:`2` of it, which leaves 30,947 um\ :sup:`2`. The
+utilization of the top level alone is therefore 10.9%, or 11.3% with its
+3,905 tap cells. Decap
+and filler cells take 25,430 um\ :sup:`2`, 82% of that area. We measured
+these figures in an OpenROAD session on T13's routed database, summing the
+master width times height of every instance that is not a partition, with
+tap, decap and filler cells apart, and taking the core and the partitions'
+outlines from the database.
 
 Loop channels
 ^^^^^^^^^^^^^
@@ -912,11 +961,13 @@ bit's definition awaits the parser owner's approval for the next stepping, so
 both revisions ship.
 
 The class byte already reaches the counter pins in the base revision, where it
-is an unread input. The ECO carries bit 7 from C0 to C4 through four new flops
-and gates the 16-bit length operand of both byte-array loops with it, about 50
-gates in the counter partition only. All four placements take it, because they
-are one hardened block. The gate sits on the length operand, which comes from
-a register, and leaves the loop's critical path from the read data unchanged.
+is an unread input. The ECO carries bit 7 to C4 through five new flops, one in
+each register stage from the pins onwards (run E3 has them on scan chains 0
+and 1), and gates the 16-bit length operand of both byte-array loops with it,
+about 50 gates in the counter partition only. All four placements take it,
+because they are one hardened block. The gate sits on the length operand,
+which comes from a register, and leaves the loop's critical path from the read
+data unchanged.
 
 Macros, power grid, clock tree and pins stay frozen, and at most 150 instances
 may be added or moved. The new flops join existing clock leaves and scan
