@@ -22,8 +22,9 @@ export PDN_M5_WIDTH = 0.216
 # in_dest[10] behind four hold buffers, so the hold margin is 6 ps here.
 export HOLD_SLACK_MARGIN = 6
 
-# Run R8 balanced the gated branches toward the free registers (cts_post.tcl),
-# which moved the registers' mean arrival, and so the port budgets' reference,
-# 19 ps after the free register status_busy at SS. Its path from sweep_ready
-# then missed setup by 2.4 ps, so its leaf gets a buffer of its own.
-export CBD_LATE_REGISTERS = status_busy*:1
+# The gated branches are not balanced here (cts_post.tcl). They lay within
+# 17.5 ps of each other at FF in run R7, while the register files, clocked from
+# the leaf nearest each, take their write data on the one-cycle loop ahead of
+# the registers. Run R9 balanced them, which put the c3 branch 36 ps later at
+# SS, and the ACL-drop ECO's gate on that branch's path to the far bank then
+# missed setup by 21.2 ps (run E4).

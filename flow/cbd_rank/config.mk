@@ -17,6 +17,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../lib/partition.mk
 # The SRAMs' inputs need 50 ps of hold, so they stay on the builder's macro
 # tree, clocked ahead of the registers that write them.
 export CBD_MACRO_TAP = tree
+# Gated branches and free leaves more than 6 ps ahead of the free registers at
+# both corners get buffers ahead of their gate (cts_post.tcl). Run K9's
+# branches lay between 150 and 185 ps at FF around free registers at 187 ps.
+export CBD_BALANCE_TOLERANCE = 6
 # Run K1 clocked the command register 76 ps ahead of the registers' mean
 # arrival, and its cmd_ready select missed setup by 41 ps. Two buffers ahead
 # of its gate then put it 28 ps early (K6) and, on run K7's tree, 55.6 ps late

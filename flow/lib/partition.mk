@@ -54,10 +54,6 @@ export FAST_LIB_FILES += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm
 # (cts_pre.tcl).
 include $(FLOW)/lib/clock_tree.mk
 
-# Gated branches more than 6 ps ahead of the free registers at both corners
-# get buffers ahead of their gate (cts_post.tcl).
-export CBD_BALANCE_TOLERANCE = 6
-
 # Routing and GDS
 # The register files and SRAMs have no layout of their own.
 export GDS_ALLOW_EMPTY = fake.*

@@ -4,7 +4,7 @@
 NETLIST_DIR ?=
 GATESIM = NETLIST_DIR=$(NETLIST_DIR) python3 tests/gatesim/gatesim.py
 
-.PHONY: gatesim gatesim-netlists gatesim-bad
+.PHONY: gatesim gatesim-eco gatesim-netlists gatesim-bad
 
 gatesim: $(foreach level,cbd_counter cbd_rank cbd_top,scan-sim-$(level) xprop-$(level))
 
@@ -13,6 +13,13 @@ scan-sim-%:
 
 xprop-%:
 	$(GATESIM) xprop $*
+
+# The ACL-drop revision's counter, whose new flops join the chains
+gatesim-eco:
+	mkdir -p build/gatesim/eco_netlist
+	cp build/cbd_counter_eco/final.v build/gatesim/eco_netlist/cbd_counter.v
+	NETLIST_DIR=$(CURDIR)/build/gatesim/eco_netlist python3 tests/gatesim/gatesim.py scan cbd_counter
+	NETLIST_DIR=$(CURDIR)/build/gatesim/eco_netlist python3 tests/gatesim/gatesim.py xprop cbd_counter
 
 # Netlists of the placed databases, for use before the final ones exist
 gatesim-netlists:
