@@ -412,6 +412,69 @@ the working tree ahead of the commit named, with the settings that
      - 0, 385 M4.W.3 markers
      - 3.50% VDD
      - 18,757 (0 added or moved)
+   * - ET1b
+     - 0416a86 (ET1's database, timed again under the class pins' data check)
+     - ``cbd_top_eco``
+     - timing only (``--only timing,goals``): slack passes, hold pending row removed
+     - +25.7 / +5,426
+     - +9.4
+     - not run
+     - not run
+     - 18,757 (0 added or moved)
+   * - R8
+     - f500eeb working tree (scan order by clock gate, branch balance at FF)
+     - ``cbd_counter``
+     - FAIL (setup -2.4 ps, ``sweep_ready`` to ``status_busy``)
+     - -2.4 / not read
+     - +4.5
+     - 0, 0
+     - not read
+     - not read
+   * - R9
+     - f500eeb (balance at both corners, late leaf for ``status_busy``, timing ECO)
+     - ``cbd_counter``
+     - PASS
+     - +13.2 / +2,277
+     - +5.7
+     - 0, 0
+     - 0.73%
+     - 8,281
+   * - E4
+     - f500eeb (ECO on R9)
+     - ``cbd_counter_eco``
+     - FAIL (setup -21.2 ps at 47 endpoints, ``c3_drop`` to the far bank's write data)
+     - -21.2 / not read
+     - not read
+     - 0, not read
+     - not read
+     - 33 added, 15 removed
+   * - R10
+     - fd65869 (scan order by clock gate, no balance, timing ECO)
+     - ``cbd_counter``
+     - PASS
+     - +9.0 / +2,273
+     - +5.3
+     - 0, 0
+     - 0.73%
+     - 8,312
+   * - E5
+     - fd65869 (ECO on R10)
+     - ``cbd_counter_eco``
+     - PASS
+     - +9.7 / +2,274
+     - +5.3
+     - 0, 0
+     - 0.73%
+     - 34 added, 15 removed
+   * - K10
+     - fd65869 (scan order by clock gate, branch balance; 112 balance names fixed by hand after routing)
+     - ``cbd_rank``
+     - FAIL (slew: 6 pins at most 1.8 ps over 320 ps, pending)
+     - +6.6 / +2,182
+     - +7.0
+     - 0, 0
+     - 0.31%
+     - 43,991 (2,208 hold buffers)
 
 Records
 -------
@@ -447,3 +510,7 @@ Records
   (R7, E3, K9), the top's port registers and run T13, the counter's own
   testbench, and the top of the ECO revision (ET1); ``cbd_top_routed.png`` is
   now run T13.
+* ``eighth-pass.rst``: the class pins' hold (ET1b), the partitions' clock
+  trees and scan order (R8 to R10, E4, E5, K10), the timing ECO's ORD-2018
+  stop, and the hand-off views with the top's port-timing check;
+  ``cbd_rank_routed.png`` is now run K10.

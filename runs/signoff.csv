@@ -3,51 +3,51 @@ cbd_counter,bench_desc_latency_cycles,5
 cbd_counter,bench_desc_per_cycle,1
 cbd_counter,bench_list_depth,48
 cbd_counter,bench_window_close_cycles,579
-cbd_counter,cell_area_um2,1160.31
+cbd_counter,cell_area_um2,1144.08
 cbd_counter,core_area_um2,4257.94
 cbd_counter,die_area_um2,4578.12
 cbd_counter,excepted_endpoints,0
 cbd_counter,exceptions,4
-cbd_counter,hold_slack_ns,0.003892
+cbd_counter,hold_slack_ns,0.005277
 cbd_counter,period_ns,0.943
-cbd_counter,power_mw,69.5624
-cbd_counter,setup_slack_ns,0.004125
+cbd_counter,power_mw,69.5743
+cbd_counter,setup_slack_ns,0.009047
 cbd_counter,synth_cells,6978
 cbd_counter,timed_endpoints,6296
-cbd_counter,wire_length_um,59297.9
+cbd_counter,wire_length_um,59646.8
 cbd_counter_eco,bench_desc_latency_cycles,5
 cbd_counter_eco,bench_desc_per_cycle,1
 cbd_counter_eco,bench_list_depth,48
 cbd_counter_eco,bench_window_close_cycles,579
-cbd_counter_eco,cell_area_um2,1163.37
+cbd_counter_eco,cell_area_um2,1147.21
 cbd_counter_eco,core_area_um2,4257.94
 cbd_counter_eco,die_area_um2,4578.12
-cbd_counter_eco,eco_instances,33
+cbd_counter_eco,eco_instances,34
 cbd_counter_eco,excepted_endpoints,0
 cbd_counter_eco,exceptions,4
-cbd_counter_eco,hold_slack_ns,0.003973
+cbd_counter_eco,hold_slack_ns,0.005261
 cbd_counter_eco,period_ns,0.943
-cbd_counter_eco,power_mw,69.5689
-cbd_counter_eco,setup_slack_ns,0.004066
+cbd_counter_eco,power_mw,69.582
+cbd_counter_eco,setup_slack_ns,0.009699
 cbd_counter_eco,synth_cells,7147
 cbd_counter_eco,timed_endpoints,6316
-cbd_counter_eco,wire_length_um,59379.7
+cbd_counter_eco,wire_length_um,59794.2
 cbd_rank,bench_desc_latency_cycles,5
 cbd_rank,bench_desc_per_cycle,1
 cbd_rank,bench_list_depth,48
 cbd_rank,bench_window_close_cycles,579
-cbd_rank,cell_area_um2,6525.45
+cbd_rank,cell_area_um2,6183.68
 cbd_rank,core_area_um2,12284.4
 cbd_rank,die_area_um2,12767.9
 cbd_rank,excepted_endpoints,0
 cbd_rank,exceptions,4
-cbd_rank,hold_slack_ns,0.004346
+cbd_rank,hold_slack_ns,0.007007
 cbd_rank,period_ns,0.943
-cbd_rank,power_mw,21.5899
-cbd_rank,setup_slack_ns,0.012864
+cbd_rank,power_mw,21.7109
+cbd_rank,setup_slack_ns,0.006611
 cbd_rank,synth_cells,41970
 cbd_rank,timed_endpoints,27290
-cbd_rank,wire_length_um,216370
+cbd_rank,wire_length_um,230287
 cbd_top,bench_desc_latency_cycles,5
 cbd_top,bench_desc_per_cycle,1
 cbd_top,bench_list_depth,48

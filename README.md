@@ -12,21 +12,23 @@ level `cbd_top` holds four placements of the counter partition `cbd_counter`
 
 ![cbd_top routed, run T13: the four counters and the rank in blue under the M8/M9 supply mesh](runs/cbd_top_routed.png)
 
-The design is **not signed off**. Every level was rebuilt in the last pass
-from an empty `build/` on a new machine. The counter partition passes
-(`SIGNOFF PASS`, run R7, which repeats R5 and R6 exactly), and so does its
-ACL-drop ECO revision (run E3), built from the routed counter by a script.
-The rank partition passes (`SIGNOFF PASS`, run K9: setup +12.9 ps, hold
-+4.3 ps), and K9, built by one `make` from synthesis through its timing ECO,
-repeats the hand-built K8e exactly. The top (run T13, on R7's and K9's
-views) now passes the port registers' window, setup (+25.7 ps) and hold (+9.4 ps), and the only
-items that keep it from passing are the static IR drop, which the command
-models with each partition's current at one point, and DRC markers on pins
-that the top's deck does not draw, both with 'tool:' rows. The top of the
-ECO revision (the ECO counter in all four placements, run ET1) is built and
-misses hold by 21.8 ps at two counter pins that only the ECO counter times.
-Every miss is listed in `signoff/pending` with its figure, and `runs/seventh-pass.rst` records the
-last pass.
+The design is **not signed off**. The last pass rebuilt the partitions with
+a scan order that keeps each clock gate's flops together and, in the rank, gated
+clock branches balanced against the free registers: the counter (run R10),
+its ACL-drop ECO revision (E5) and the rank (K10). R10 and E5 pass
+(`SIGNOFF PASS`), and K10 passes every check but one: six pins exceed the
+320 ps slew limit by at most 1.8 ps (pending), while its hold buffers fell
+from 6,955 to 2,208. The top was not
+rebuilt in that pass, so the tops of record are still T13 and its ECO
+revision ET1, built on the earlier partitions (R7, E3, K9). T13 passes setup
+(+25.7 ps) and hold (+9.4 ps), and the only items that keep it from passing
+are the static IR drop, which the command models with each partition's
+current at one point, and DRC markers on pins that the top's deck does not
+draw, both with 'tool:' rows. ET1 now holds at every corner under the top's
+new constraint on the class pins (a data check after each counter's clock
+pin), with nothing added at the top, and is OPEN on the same 'tool:' rows.
+Every miss is listed in `signoff/pending` with its figure, and
+`runs/eighth-pass.rst` records the last pass.
 
 ## Targets and measured results
 
@@ -37,16 +39,16 @@ typical-only views is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +4.1 ps (ECO revision +4.1 ps); rank +12.9 ps; top +25.7 ps (ECO revision +25.7 ps) | R7, E3, K9, T13, ET1 |
-| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +3.9 ps (ECO revision +4.0 ps); rank +4.3 ps; top +9.4 ps; the top's ECO revision -21.8 ps at two endpoints (pending) | R7, E3, K9, T13, ET1 |
+| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +9.0 ps (ECO revision +9.7 ps); rank +6.6 ps; top +25.7 ps (ECO revision +25.7 ps) | R10, E5, K10, T13, ET1b |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +5.3 ps (ECO revision +5.3 ps); rank +7.0 ps; top +9.4 ps; the top's ECO revision +9.4 ps under the class pins' data check (ET1 read -21.8 ps under the old constraint) | R10, E5, K10, T13, ET1b |
 | Scan shift | 100 MHz | setup above +2.1 ns at every partition and +5.4 ns at the top; every chain shifts in the gate-level run | R7, K9, T13 |
 | Ring clock | 125 MHz, 3.6 ns port budgets | timed in the top's func mode; its port registers within 17.6 ps of their mean | T13 |
-| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 16.3 ps; rank 31.9 ps; top 43.9 ps (T12: 50.4 ps at 12 registers) | R7, K9, T13 |
+| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 20.2 ps; rank 27.4 ps; top 43.9 ps (T12: 50.4 ps at 12 registers) | R10, K10, T13 |
 | Slew | 320 ps data, 60 ps clock | within the limits at every level (top: 315.8 ps data, 43.2 ps clock) | R7, K9, T13 |
 | Throughput | one descriptor per cycle | 1.000 | bench workload, R4, K3, T4 |
 | Descriptor latency | at most 5 cycles, fixed | 5 for every descriptor | bench, R4, K3, T4 |
 | Window close | 1,100 + LIST_DEPTH cycles | 1,092 against 1,148 at LIST_DEPTH 48 (worst case) | bench worst_case, targets |
-| Placed instances | about 110,000 | 101,639 standard cells, taps and fill apart (the top has 18,757, the rank 48,690, each counter 8,548) | targets on R7, K9, T13 |
+| Placed instances | about 110,000 | 101,639 standard cells, taps and fill apart, on T13 and its partitions (the top has 18,757, the rank 48,690, each counter 8,548); the rebuilt partitions hold 8,312 a counter (R10) and 43,991 in the rank, since their hold repair shrank | targets on R7, K9, T13; sign-off counts of R10 and K10 |
 | Starting utilization | 52% counter, 54% rank | 52.2%, 53.6%; routed, 80.8% and 65.1% with the macros | targets on R7, K9 |
 | Top outline | about 2:1, long in x | 355.05 x 177.93 um (counter 108.00 x 42.39 um, rank 112.86 x 113.13 um) | T13 |
 | Channels between partitions | plain, at most 12 um | 12 um within each row; north counters on the die edge | targets |
@@ -56,9 +58,9 @@ typical-only views is an estimate.
 | DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the partitions; LVS passes at the top; DRC at the top keeps 385 markers of M4.W.3 on the supply bars of register files inside the counters (pending, 'tool:'; `make nested-pins`: 385 of 385) | R7, K9, T13 |
 | Coverage | 90% of lines and branches | 100% and 100% in the counter and the rank; top 99.6% and 99.4% | R7, K9, T13 |
 | Mutants | 26 of 30 and 14 of 20 | counter 30/30 and 20/20 with the counter's own bench (29/30 and 19/20 by the design's own bench alone, which a release counts), rank 30/30 and 20/20, top 29/30 and 18/20 | R7, K9, T13 |
-| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins | scan shift and reset pass at every level, targets pass, and flat timing passes (func setup +14.4 ps at SS, hold +3.9 ps at FF, across the boundaries +115.0 ps and +12.0 ps); `ir-top` and `nested-pins` as below; each fails on its bad inputs | `make gatesim flat-sta targets ir-top nested-pins gatesim-bad flat-bad ir-bad nested-pins-bad` on R7, K9 and T13 |
-| Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | counter: 33 added, 15 removed, 0 moved, `frozen` and `equiv` pass, signed off; top: 0 added or moved, `frozen` passes, hold misses by 21.8 ps at two pins (pending) | E3, ET1 |
-| Sign-off | SIGNOFF PASS at every level | counter PASS, counter ECO revision PASS; rank PASS; top OPEN (IR and DRC with 'tool:' rows); the top's ECO revision OPEN (the same rows, and hold at two pins) | R7, E3, K9, T13, ET1 |
+| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins, the top's Liberty | scan shift and reset pass at every level, targets pass, and flat timing passes (func setup +14.4 ps at SS, hold +3.9 ps at FF, across the boundaries +115.0 ps and +12.0 ps) on R7, K9 and T13; scan shift and reset pass on R10, the ACL-drop counter E5 and K10; `ir-top` and `nested-pins` as below; the top's Liberty agrees with the routed top at every input and at the descriptor and command outputs, but not at 8 south-edge outputs (24 ps at SS, a listed miss); each check fails on its bad inputs | `make gatesim flat-sta targets ir-top nested-pins gatesim-bad flat-bad ir-bad nested-pins-bad` on R7, K9 and T13; `make scan-sim-cbd_counter xprop-cbd_counter gatesim-eco scan-sim-cbd_rank xprop-cbd_rank` on R10, E5, K10; `make handoff-check handoff-check-bad` on T13 |
+| Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | counter: 34 added, 15 removed, 0 moved, `frozen` and `equiv` pass, signed off; every chain shifts with the new flops (`make gatesim-eco`); top: 0 added or moved, `frozen` passes (ET1) | E5, ET1, ET1b |
+| Sign-off | SIGNOFF PASS at every level | counter PASS; counter ECO revision PASS; rank FAIL (slew at 6 pins by 1.8 ps, pending); top OPEN (IR and DRC with 'tool:' rows), on R7's and K9's views; the top's ECO revision OPEN on the same rows (timing passes under the new constraint) | R10, E5, K10, T13, ET1, ET1b |
 
 ## What is closed and what is open
 
@@ -73,14 +75,16 @@ top IR and nested-pin checks, each seen to fail on a bad input.
 
 Open, each with its figure in `signoff/pending` or in the run records:
 
-- The top of the ECO revision (run ET1) misses hold at FF by 21.8 ps at
-  `u_counter0/in_class[7]` and `u_counter2/in_class[7]`. The base counter
-  leaves that bit unused, so its view has no check there and the top's repair
-  never saw one; the ECO counter reads it for the ACL drop and asks 89.4 ps.
-  A hold buffer on that net at the top, or delay ahead of the bit's register
-  inside the ECO counter, is the fix, and has not been run.
-  The revision's top is otherwise OPEN on the same 'tool:' rows as the
-  top, and adds or moves no instance at the top.
+- The rank (K10) misses the 320 ps slew limit by at most 1.8 ps at six
+  inputs on one 60-load net after its timing ECO routed every wire again.
+  The ECO's slew repair acts at drivers only, and taking the driver of a load
+  pin's net is the fix, not yet run.
+- The top has not been rebuilt on the partitions of the last pass (R10, E5,
+  K10), so the tops of record (T13, ET1) rest on R7's, E3's and K9's views,
+  and the top's sign-off, flat timing, scan shift and IR check have not been
+  run on the new partitions. Read after its tree, the top's `core_clk`
+  spreads over 114.5 ps at FF (T13), partly by design for the port
+  registers' window; its gated branches are not balanced yet.
 - The top's static IR drop, which the sign-off command (version 1.6d, runs
   T6, T9, T12 and T13) still reads at 3.5% with each partition's current at
   one node; the project's own check reads 1.25% on VDD and 1.64% on VSS with
@@ -88,12 +92,15 @@ Open, each with its figure in `signoff/pending` or in the run records:
   pins of the register files nested in the counters, which the top's deck
   does not draw. Both items have 'tool:' rows and an own check, at the top
   and at its ECO revision.
-- The timing ECO session of T13 stopped once after extraction with
-  `ORD-2018` inside the timer, and read the same database without error
-  when the build was started again. The cause is not known, and the build
-  stops when it happens.
-- The partitions' wide hold repair (some 7,000 hold buffers in the rank) comes
-  from gated clock branches of different depth.
+- The top's Liberty view understates eight south-edge outputs (`scan_out`,
+  `ring_out_data[2]`) by up to 24 ps at SS and 26 ps at FF against the
+  routed top, because their long unbuffered wires to the pin see the port
+  load that the model leaves to the driver (`make handoff-check` fails, T13).
+  A buffer at those pins in the next top run is the fix.
+- The rank's hold repair, which gated branches 40 ps apart and scan hops
+  between them made wide (6,955 hold buffers in K9), is now 2,208 after
+  routing in K10. The balance and the scan order are in the partitions' flow,
+  but not yet in the top's.
 - Three mutant survivors of the top's bench stand: the macro hold-off under
   test_mode (top 18), which needs `scan_en` at the top and would stop the
   gate-level run, the sweep's skid valid (top 107), which the top's ports
@@ -104,8 +111,8 @@ Open, each with its figure in `signoff/pending` or in the run records:
   depends on the rank's pipeline timing. The counter's bench repeats the
   clock and error-report blocks of the top's bench.
 - The ECO's `[frozen]` table names the fifteen removed buffers by the names
-  that R5's build gives them (R6's and R7's builds gave the same), and its
-  script repeats a few lines of the flow's own ECO scripts.
+  that R5's build gives them (R6's, R7's and R10's builds gave the same), and
+  its script repeats a few lines of the flow's own ECO scripts.
 
 ## RTL freeze
 
@@ -139,7 +146,7 @@ only its `SIGNOFF PASS` counts as signed off.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage and mutant checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, the patch of the ACL-drop revision and the function runs of its counter and top, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took about 20 minutes beside a layout run and ended `15 passed, 0 failed` at commits fe2856c and e0e885e. The layout and the full sign-off are not in CI; they took about four and a half hours in the last pass.
+The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage and mutant checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, the patch of the ACL-drop revision and the function runs of its counter and top, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took about 20 minutes beside a layout run and ended `15 passed, 0 failed` at commits d962b10 and fd65869. The layout and the full sign-off are not in CI; they took about four and a half hours in the last pass.
 
 Each level is built stage by stage under `build/<level>/`. `make signoff`
 chains every stage from a clean checkout to GDS, then the project's own checks
@@ -165,26 +172,41 @@ of the hand-built K8e (`runs/seventh-pass.rst`). The steps:
     make signoff-cbd_top                      # full sign-off of one level (SIGNOFF_ARGS=--record)
     make signoff-cbd_top_eco                  # top of the ECO revision, merged and signed off
     make ir-top nested-pins                   # own checks on the top's sign-off results
+    make gatesim-eco                          # scan shift and reset of the ACL-drop counter
+    make handoff handoff-check                # hand-off views of every level and revision, the top's Liberty against the routed top
+    make skew-cbd_rank                        # clock arrival by gated branch after the tree (SKEW_STAGE=6_final: routed)
 
 The threads of each level are fixed in the Makefile (6 for a partition, 12
 for the top), since a run repeats only at the same count: K3 gave K2's
 timing and cell figures exactly.
 
-`make views-<level>` writes the hand-off views of a partition into
-`build/<level>/`: `final.gds`, `final.odb`, `final.v`, `final.spef`,
+Every level's build runs the timing ECO on its routed database
+(`make repair-<level>`) ahead of the finish stage. `make views-<level>`
+writes the views of a partition into `build/<level>/`: `final.gds`, `final.odb`, `final.v`, `final.spef`,
 `final.sdc`, `final.lef` and one Liberty model per corner
 (`final_SS.lib`, `final_TT.lib`, `final_FF.lib`), each written in a session
-of its own from an SDC without port drivers.
+of its own from an SDC without port drivers or loads. `make handoff` gathers
+the hand-off set of every level and revision in `build/handoff/<level>/`:
+GDS, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF under each corner's
+name (the platform's extraction has one set of RC rules for every corner) and
+the func and shift SDCs. The top's own LEF and Liberty are written there, one
+corner per session. An abstract has pins and obstructions only, with no
+antenna data, and a timing model keeps port arcs with the clock insertion
+folded in, one late clock-to-output an output, and neither derates, budgets,
+scan mode nor power. Every timing view rests on the memories' typical-only
+models, so its figures are estimates.
 
 The project's own checks, each of which has a rule that runs it on a broken
 input and passes only when it fails (`make gatesim-bad`, `make flat-bad`,
-`make ir-bad`, `make nested-pins-bad`):
+`make ir-bad`, `make nested-pins-bad`, `make handoff-check-bad`):
 
 | Rule | What it checks |
 |---|---|
 | `scan-sim-<level>` | shifts a pattern through every scan chain of the level's final netlist, partitions included at the top |
 | `xprop-<level>` | four-state Icarus run of the final netlist from power-up: no control output unknown after reset |
 | `flat-sta` | flat timing of the whole hierarchy in `sta` from each level's netlist and SPEF, func and shift at SS and FF |
+| `gatesim-eco` | scan shift and four-state reset of the ACL-drop counter's final netlist |
+| `handoff-check` | the top's Liberty inside a shell in `sta` against the routed top, port by port within 5 ps |
 | `targets` | the targets that the sign-off command does not measure: placed instances, utilization, channels, SLVT share, latency and throughput |
 | `ir-top` | static IR drop of the top with each partition's current shared among the vias that feed it, where the sign-off command puts it at one node (a 'tool:' item) |
 | `nested-pins` | that every M4.W.3 marker of the top's DRC lies on a supply bar of a register file nested in a counter, whose pins the top's deck does not draw (a 'tool:' item) |
