@@ -70,6 +70,10 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW)/cbd_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW)/lib/place_repair.tcl
+# Outputs driven from more than 20 um away get a buffer at their pin
+# (place_repair.tcl).
+export CBD_PORT_BUFFER = BUFx4_ASAP7_75t_L
+export CBD_PORT_BUFFER_DISTANCE = 20
 # Run T4 left 23 scan-enable pins of the match table's clock gates at 325 ps of
 # slew after routing, against Liberty's 320 ps, so repair keeps 10% below the
 # limit.
@@ -98,6 +102,15 @@ export CBD_LATE_REGISTERS = u_through.desc_out_data*:1 u_through.s1_data*:1
 # loads (79.8 ps of clock slew at TT), so registers on branch nets get a leaf
 # buffer of their own.
 export CBD_BRANCH_SINK_BUFFER = BUFx4_ASAP7_75t_L
+# Gated branches and free leaves early at both corners against the free
+# registers of their own clock get buffers ahead of them (cts_post.tcl). On a
+# trial placed on R10's and K10's views this took the core_clk spread after
+# the tree from 157.5/124.7 to 128.0/110.0 ps (SS/FF), the endpoints below the
+# 12 ps hold margin before repair from 1,377 to 1,266 and the hold buffers
+# from 3,118 to 2,887. What is left is mostly by design: the descriptor input
+# registers' late leaves (80 to 90 ps of hold to add from desc_in_data) and
+# scan hops inside one branch within the 12 ps margin.
+export CBD_BALANCE_TOLERANCE = 6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/lib/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW)/cbd_top/partition_clocks.tcl
 

@@ -17,4 +17,9 @@ export SETUP_SLACK_MARGIN = 5
 # Hold margin of the timing ECO after routing, in ps, on extracted parasitics
 export ECO_HOLD_MARGIN = 6
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
-export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
+# A buffer that drives a pin over the slew limit, or within ECO_SLEW_MARGIN
+# percent of it, becomes the next stronger of these. The limit is Liberty's
+# max_transition of the standard cells, in ps.
+export ECO_SLEW_BUFFERS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export ECO_SLEW_LIMIT = 320
+export ECO_SLEW_MARGIN = 5

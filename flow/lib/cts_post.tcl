@@ -117,6 +117,19 @@ if {[info exists ::env(CBD_BRANCH_SINK_BUFFER)]} {
   }
 }
 
+# Clock port at the root of a clock net, up through buffers and gates
+proc cbd_clock_port {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
 # Balance of gated branches
 # The builder puts the clock gates on a tree of their own beside the free
 # registers' tree and balances the two only roughly: rank run K9 had its gated
@@ -169,10 +182,11 @@ proc cbd_branch_groups {} {
       set driver [cbd_clock_driver [$driver findITerm A]]
     }
     set pin [get_pins [$inst getName]/CLK]
+    set port [cbd_clock_port [[$inst findITerm CLK] getNet]]
     if {$gate ne ""} {
-      dict lappend groups [list gate [$gate getName]] $pin
+      dict lappend groups [list gate [$gate getName] $port] $pin
     } elseif {$leaf ne "" && [cbd_leaf_only $leaf]} {
-      dict lappend groups [list leaf [$leaf getName]] $pin
+      dict lappend groups [list leaf [$leaf getName] $port] $pin
     }
   }
   return $groups
@@ -185,18 +199,28 @@ if {[info exists ::env(CBD_BALANCE_TOLERANCE)]} {
   for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set groups [cbd_branch_groups]
+    # Targets by clock port: the top's ring_clk registers come some 350 ps
+    # ahead of its core_clk registers.
     set free {}
     dict for {key pins} $groups {
       if {[lindex $key 0] eq "leaf"} {
-        lappend free {*}$pins
+        dict lappend free [lindex $key 2] {*}$pins
       }
     }
-    set target_fast [cbd_mean_arrival $free arrival_min_rise]
-    set target_slow [cbd_mean_arrival $free arrival_max_rise]
+    set target_fast {}
+    set target_slow {}
+    dict for {port pins} $free {
+      dict set target_fast $port [cbd_mean_arrival $pins arrival_min_rise]
+      dict set target_slow $port [cbd_mean_arrival $pins arrival_max_rise]
+    }
     set early {}
     dict for {key pins} $groups {
-      if {$target_fast - [cbd_mean_arrival $pins arrival_min_rise] > $tolerance &&
-          $target_slow - [cbd_mean_arrival $pins arrival_max_rise] > $tolerance} {
+      set port [lindex $key 2]
+      if {![dict exists $target_fast $port]} {
+        continue
+      }
+      if {[dict get $target_fast $port] - [cbd_mean_arrival $pins arrival_min_rise] > $tolerance &&
+          [dict get $target_slow $port] - [cbd_mean_arrival $pins arrival_max_rise] > $tolerance} {
         lappend early $key
       }
     }
@@ -204,7 +228,7 @@ if {[info exists ::env(CBD_BALANCE_TOLERANCE)]} {
       break
     }
     foreach key $early {
-      lassign $key kind name
+      lassign $key kind name port
       set pin [expr {$kind eq "gate" ? "$name/CLK" : "$name/A"}]
       set label [string map {\\ {} . _ / _ [ _ ] _ $ _} $name]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] \
@@ -216,14 +240,18 @@ if {[info exists ::env(CBD_BALANCE_TOLERANCE)]} {
   set means_fast {}
   set means_slow {}
   dict for {key pins} [cbd_branch_groups] {
-    lappend means_fast [cbd_mean_arrival $pins arrival_min_rise]
-    lappend means_slow [cbd_mean_arrival $pins arrival_max_rise]
+    dict lappend means_fast [lindex $key 2] [cbd_mean_arrival $pins arrival_min_rise]
+    dict lappend means_slow [lindex $key 2] [cbd_mean_arrival $pins arrival_max_rise]
   }
-  puts [format "cts_post: %d balance buffers in %d rounds toward %.1f ps (FF) and %.1f ps (SS)" \
-    $inserted $round $target_fast $target_slow]
-  puts [format "cts_post: branch means now %.1f to %.1f ps (FF), %.1f to %.1f ps (SS)" \
-    [tcl::mathfunc::min {*}$means_fast] [tcl::mathfunc::max {*}$means_fast] \
-    [tcl::mathfunc::min {*}$means_slow] [tcl::mathfunc::max {*}$means_slow]]
+  puts [format "cts_post: %d balance buffers in %d rounds" $inserted $round]
+  dict for {port target} $target_fast {
+    set fast [dict get $means_fast $port]
+    set slow [dict get $means_slow $port]
+    puts [format "cts_post: %s toward %.1f ps (FF) and %.1f ps (SS), branch means now %.1f to %.1f ps (FF), %.1f to %.1f ps (SS)" \
+      $port $target [dict get $target_slow $port] \
+      [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast] \
+      [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow]]
+  }
 }
 
 # Late clock gates
@@ -297,18 +325,6 @@ proc cbd_view_insertion {master corner} {
     return [expr {($value(min) + $value(max)) / 2.0}]
   }
   error "cts_post: no $corner view of $master"
-}
-
-proc cbd_clock_port {net} {
-  while {![llength [$net getBTerms]]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
-  }
-  return [[lindex [$net getBTerms] 0] getName]
 }
 
 # Whether an upright or level segment enters one of the boxes

@@ -27,7 +27,10 @@ foreach {delay margin} [list max $::env(SETUP_SLACK_MARGIN) min $::env(ECO_HOLD_
       [get_property $path slack]]
   }
 }
-foreach pin [cbd_slew_violators] {
+# Pins within ECO_SLEW_MARGIN of the limit count, since the routing of the
+# repair can move a net's slew by a few ps. The tightened limit stays in this
+# session only.
+foreach pin [cbd_slew_violators $::env(ECO_SLEW_MARGIN)] {
   lappend misses "slew $pin"
 }
 set stream [open $results/5_4_eco_misses.txt w]

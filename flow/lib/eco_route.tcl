@@ -52,7 +52,7 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "eco: $inserted hold buffers"
 
-set resized [llength [cbd_repair_slew $::env(ECO_SLEW_BUFFER)]]
+set resized [llength [cbd_repair_slew $results/5_4_eco_misses.txt]]
 if {!$swapped && !$inserted && !$resized} {
   puts "eco: nothing repaired"
   exit

@@ -167,8 +167,15 @@ proc cbd_report {stage} {
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [llength [cbd_slew_violators]]]
 }
 
-# Driver pins over their slew limit, from the checker's own report
-proc cbd_slew_violators {} {
+# Pins over their slew limit, from the checker's own report. With a margin
+# (percent of ECO_SLEW_LIMIT), the limit is tightened for the rest of the
+# session, so only a session that ends after the list (eco.tcl) takes one.
+# Run K10 passed its ECO's first round with no pin over 320 ps, and six loads
+# of one net came out at up to 321.8 ps after every wire was routed again.
+proc cbd_slew_violators {{margin 0}} {
+  if {$margin > 0} {
+    set_max_transition [expr {$::env(ECO_SLEW_LIMIT) * (100.0 - $margin) / 100.0}] [current_design]
+  }
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
@@ -181,25 +188,60 @@ proc cbd_slew_violators {} {
   return $pins
 }
 
-# Buffers that drive a pin over its slew limit are swapped for a stronger one
-# of the same function. Routed runs left port buffers (BUFx2) on 200 um nets
-# at 380 ps, which the estimates before routing had kept below the limit.
-proc cbd_repair_slew {buffer_name} {
-  set resized {}
-  foreach pin [cbd_slew_violators] {
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} {
-      puts "eco: $pin over its slew limit is not a driver, left as it is"
+# The buffer of ECO_SLEW_BUFFERS (weakest first) that comes next above a
+# buffer master, or "" where none is stronger
+proc cbd_stronger_buffer {master} {
+  if {![regexp {^BUFx(\d+)} $master -> strength]} {
+    return ""
+  }
+  foreach buffer $::env(ECO_SLEW_BUFFERS) {
+    regexp {^BUFx(\d+)} $buffer -> next
+    if {$next > $strength} {
+      return $buffer
+    }
+  }
+  return ""
+}
+
+# Buffers that drive a pin over its slew limit, or a net with a load over it,
+# are swapped for the next stronger buffer. The pins are those that eco.tcl
+# listed with ECO_SLEW_MARGIN in the misses file. Routed runs left port
+# buffers (BUFx2) on 200 um nets at 380 ps, which the estimates before routing
+# had kept below the limit, and K10 left the loads of a BUFx6f with 60 of them.
+proc cbd_repair_slew {misses} {
+  set drivers {}
+  set stream [open $misses]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^slew (\S+)$} $line -> pin]} {
       continue
     }
-    set inst [$iterm getInst]
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      puts "eco: $pin over its slew limit is a port, left as it is"
+      continue
+    }
+    if {![$iterm isOutputSignal]} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        puts "eco: $pin over its slew limit has no driving cell, left as it is"
+        continue
+      }
+      set iterm $driver
+    }
+    dict set drivers [[$iterm getInst] getName] $pin
+  }
+  close $stream
+  set resized {}
+  dict for {name pin} $drivers {
+    set inst [[ord::get_db_block] findInst $name]
     set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] || $master eq $buffer_name} {
+    set buffer [cbd_stronger_buffer $master]
+    if {$buffer eq ""} {
       puts "eco: $pin over its slew limit is driven by $master, left as it is"
       continue
     }
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $buffer_name] 0]
-    puts "eco: [$inst getName] from $master to $buffer_name for its slew"
+    replace_cell [get_cells $name] [lindex [get_lib_cells $buffer] 0]
+    puts "eco: $name from $master to $buffer for the slew at $pin"
     lappend resized $inst
   }
   return $resized
