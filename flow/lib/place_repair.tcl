@@ -34,10 +34,17 @@ if {[info exists ::env(CBD_PORT_BUFFER)]} {
       [expr {min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}] \
       [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
     $buffer setPlacementStatus PLACED
-    set port_net [odb::dbNet_create $block port_net_$name]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    $bterm connect $port_net
+    # The port keeps its net, whose name the netlist gives the port, and the
+    # cells move to a new one. Run T14 moved the port instead: the netlist
+    # writer then named the old net after the port as well, and wrote the
+    # buffer as a loop from the port to itself.
+    set inner [odb::dbNet_create $block port_net_$name]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
     puts [format "place_repair: %s driven from %.1f um away, buffer %s at its pin" [$bterm getName] \
       [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($micron)}] [$buffer getName]]
     incr added
