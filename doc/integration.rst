@@ -17,6 +17,17 @@ under "Items open at the top" below. Timing figures of T13 rest on the
 partitions' timing views and thus on the memories' typical-only models, so
 they are estimates.
 
+The top of run T14, built on the counter of run R10 and signed off on the
+rank of run K11, keeps T13's outline, pins, grid and chains, and differs in
+three ways that an integrator sees. Its gated clock branches are balanced,
+which left its ``core_clk`` registers at 575.1 to 662.1 ps at SS after
+routing. Each output whose driver lies more than 20 um from its pin (31 of
+them, among them every ``scan_out``) now has a buffer at the pin, and the
+top's Liberty agrees with the routed T14 within 1.56 ps at every port
+(``make handoff-check``). Its port skew misses the window at SS by 1.7 ps at
+``u_through.s1_valid``, a third open item, whose fix is in the flow but not
+yet built. The figures below are T13's where T14's are not named.
+
 Outline and pins
 ----------------
 

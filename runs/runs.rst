@@ -475,6 +475,33 @@ the working tree ahead of the commit named, with the settings that
      - 0, 0
      - 0.31%
      - 43,991 (2,208 hold buffers)
+   * - K11
+     - f49819f (K10's database before its ECO, repair stage again: slew margin, driver of a load pin)
+     - ``cbd_rank``
+     - PASS
+     - +6.1 / +2,182
+     - +7.4
+     - 0, 0
+     - 0.31%
+     - 43,991 (2,208 hold buffers)
+   * - T14
+     - f49819f (on R10's and K10's views, signed off on K11's; port nets renamed on the routed database by ``runs/tools/port_net_names.tcl``)
+     - ``cbd_top``
+     - OPEN (port skew pending; IR and DRC 'tool:')
+     - +11.0 / +5,425
+     - +8.2
+     - 0, 385 M4.W.3 markers
+     - 3.50% VDD
+     - 18,972 (3,221 hold buffers)
+   * - ET2
+     - f49819f (T14 with the ECO counters)
+     - ``cbd_top_eco``
+     - OPEN (port skew pending; IR and DRC 'tool:')
+     - +11.0 / +5,425
+     - +8.2
+     - 0, 385 M4.W.3 markers
+     - 3.50% VDD
+     - 18,972 (0 added or moved)
 
 Records
 -------
@@ -514,3 +541,7 @@ Records
   trees and scan order (R8 to R10, E4, E5, K10), the timing ECO's ORD-2018
   stop, and the hand-off views with the top's port-timing check;
   ``cbd_rank_routed.png`` is now run K10.
+* ``ninth-pass.rst``: the rank's slew repair (K11), the top's balanced gated
+  branches and output buffers, the top on the new partitions (T14) and its ECO
+  revision (ET2); ``cbd_rank_routed.png`` is now run K11 and
+  ``cbd_top_routed.png`` run T14.

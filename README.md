@@ -10,25 +10,22 @@ level `cbd_top` holds four placements of the counter partition `cbd_counter`
 (eight 128x64 two-port register files each) and one rank partition
 `cbd_rank` (four 256x32 SRAMs).
 
-![cbd_top routed, run T13: the four counters and the rank in blue under the M8/M9 supply mesh](runs/cbd_top_routed.png)
+![cbd_top routed, run T14: the four counters and the rank in blue under the M8/M9 supply mesh](runs/cbd_top_routed.png)
 
-The design is **not signed off**. The last pass rebuilt the partitions with
-a scan order that keeps each clock gate's flops together and, in the rank, gated
-clock branches balanced against the free registers: the counter (run R10),
-its ACL-drop ECO revision (E5) and the rank (K10). R10 and E5 pass
-(`SIGNOFF PASS`), and K10 passes every check but one: six pins exceed the
-320 ps slew limit by at most 1.8 ps (pending), while its hold buffers fell
-from 6,955 to 2,208. The top was not
-rebuilt in that pass, so the tops of record are still T13 and its ECO
-revision ET1, built on the earlier partitions (R7, E3, K9). T13 passes setup
-(+25.7 ps) and hold (+9.4 ps), and the only items that keep it from passing
-are the static IR drop, which the command models with each partition's
-current at one point, and DRC markers on pins that the top's deck does not
-draw, both with 'tool:' rows. ET1 now holds at every corner under the top's
-new constraint on the class pins (a data check after each counter's clock
-pin), with nothing added at the top, and is OPEN on the same 'tool:' rows.
-Every miss is listed in `signoff/pending` with its figure, and
-`runs/eighth-pass.rst` records the last pass.
+The design is **not signed off**. The last pass repaired the rank's slew
+miss in the timing ECO (run K11, `SIGNOFF PASS`), balanced the top's gated
+clock branches, put buffers at the top's far-driven outputs, and built the
+top on the rebuilt partitions (run T14, on R10 and K11) with its ACL-drop
+revision (ET2). The counter (R10), its ECO revision (E5) and the rank (K11)
+pass. T14 passes setup (+11.0 ps) and hold (+8.2 ps), flat timing, scan
+shift and the check of its hand-off Liberty (every port within 1.6 ps), and
+misses the port-skew window at SS by 1.7 ps at `u_through.s1_valid` (pending;
+the flow now gives that register a late leaf, not yet run). The top's other
+open items are the static IR drop, which the command models with each
+partition's current at one node, and DRC markers on pins that the top's deck
+does not draw, both with 'tool:' rows. ET2, T14 with the ACL-drop counters merged, adds and moves nothing at the top and is OPEN on the same three rows. Every miss is listed in
+`signoff/pending` with its figure, and `runs/ninth-pass.rst` records the
+last pass. No release has been made.
 
 ## Targets and measured results
 
@@ -39,28 +36,28 @@ typical-only views is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +9.0 ps (ECO revision +9.7 ps); rank +6.6 ps; top +25.7 ps (ECO revision +25.7 ps) | R10, E5, K10, T13, ET1b |
-| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +5.3 ps (ECO revision +5.3 ps); rank +7.0 ps; top +9.4 ps; the top's ECO revision +9.4 ps under the class pins' data check (ET1 read -21.8 ps under the old constraint) | R10, E5, K10, T13, ET1b |
-| Scan shift | 100 MHz | setup above +2.1 ns at every partition and +5.4 ns at the top; every chain shifts in the gate-level run | R7, K9, T13 |
+| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +9.0 ps (ECO revision +9.7 ps); rank +6.1 ps; top +11.0 ps (ECO revision +11.0 ps) | R10, E5, K11, T14, ET2 |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +5.3 ps (ECO revision +5.3 ps); rank +7.4 ps; top +8.2 ps (ECO revision +8.2 ps); flat timing of the whole hierarchy +5.3 ps at FF | R10, E5, K11, T14, ET2 |
+| Scan shift | 100 MHz | setup above +2.1 ns at every partition and +5.4 ns at the top (T14: +5.42 ns); every chain shifts in the gate-level run | R10, E5, K11, T14 |
 | Ring clock | 125 MHz, 3.6 ns port budgets | timed in the top's func mode; its port registers within 17.6 ps of their mean | T13 |
-| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 20.2 ps; rank 27.4 ps; top 43.9 ps (T12: 50.4 ps at 12 registers) | R10, K10, T13 |
-| Slew | 320 ps data, 60 ps clock | within the limits at every level (top: 315.8 ps data, 43.2 ps clock) | R7, K9, T13 |
+| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 20.2 ps; rank 27.4 ps; top 48.8 ps at SS, 2 of 332 registers outside (pending; 32.4 ps at TT, 23.6 ps at FF) | R10, K11, T14 |
+| Slew | 320 ps data, 60 ps clock | within the limits at every level (rank 311.8 ps at FF after K11's repair; top data 280.3 ps at SS, clock 48.0 ps at TT) | R10, K11, T14 |
 | Throughput | one descriptor per cycle | 1.000 | bench workload, R4, K3, T4 |
 | Descriptor latency | at most 5 cycles, fixed | 5 for every descriptor | bench, R4, K3, T4 |
 | Window close | 1,100 + LIST_DEPTH cycles | 1,092 against 1,148 at LIST_DEPTH 48 (worst case) | bench worst_case, targets |
-| Placed instances | about 110,000 | 101,639 standard cells, taps and fill apart, on T13 and its partitions (the top has 18,757, the rank 48,690, each counter 8,548); the rebuilt partitions hold 8,312 a counter (R10) and 43,991 in the rank, since their hold repair shrank | targets on R7, K9, T13; sign-off counts of R10 and K10 |
+| Placed instances | about 110,000 | 96,211 standard cells, taps and fill apart: the top 18,972, each counter 8,312, the rank 43,991; the eighth pass's clock-tree work removed about 5,000 hold buffers, and nothing is padded (`targets` fails against 99,000 to 121,000, pending) | targets on R10, K11, T14 |
 | Starting utilization | 52% counter, 54% rank | 52.2%, 53.6%; routed, 80.8% and 65.1% with the macros | targets on R7, K9 |
-| Top outline | about 2:1, long in x | 355.05 x 177.93 um (counter 108.00 x 42.39 um, rank 112.86 x 113.13 um) | T13 |
+| Top outline | about 2:1, long in x | 355.05 x 177.93 um (counter 108.00 x 42.39 um, rank 112.86 x 113.13 um) | T14 |
 | Channels between partitions | plain, at most 12 um | 12 um within each row; north counters on the die edge | targets |
 | Layers | partitions M1 to M6, top M7, M8/M9 power | as routed; the sign-off routing check holds the top's signals to M7 | R4, K3, T4 |
-| SLVT share | at most 25% per level | 1.2% counter, 1.0% rank, 1.2% top, of cells | targets on R7, K9, T13 |
-| Static IR drop | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73%, rank 0.38%; top 3.50% VDD and 3.26% VSS in the command's model (pending, 'tool:'), 1.25% on VDD and 1.64% on VSS with each partition's current on its vias (`make ir-top`, T13) | R7, K9, T13 |
-| DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the partitions; LVS passes at the top; DRC at the top keeps 385 markers of M4.W.3 on the supply bars of register files inside the counters (pending, 'tool:'; `make nested-pins`: 385 of 385) | R7, K9, T13 |
+| SLVT share | at most 25% per level | 0.8% counter, 1.1% rank, 1.1% top, of cells | targets on R10, K11, T14 |
+| Static IR drop | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73%, rank 0.31%; top 3.50% VDD and 3.26% VSS in the command's model (pending, 'tool:'), 1.25% on VDD and 1.64% on VSS with each partition's current on its vias (`make ir-top`, T14) | R10, K11, T14 |
+| DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the partitions; LVS passes at the top; DRC at the top keeps 385 markers of M4.W.3 on the supply bars of register files inside the counters (pending, 'tool:'; `make nested-pins`: 385 of 385, T14 and ET2) | R10, K11, T14 |
 | Coverage | 90% of lines and branches | 100% and 100% in the counter and the rank; top 99.6% and 99.4% | R7, K9, T13 |
 | Mutants | 26 of 30 and 14 of 20 | counter 30/30 and 20/20 with the counter's own bench (29/30 and 19/20 by the design's own bench alone, which a release counts), rank 30/30 and 20/20, top 29/30 and 18/20 | R7, K9, T13 |
-| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins, the top's Liberty | scan shift and reset pass at every level, targets pass, and flat timing passes (func setup +14.4 ps at SS, hold +3.9 ps at FF, across the boundaries +115.0 ps and +12.0 ps) on R7, K9 and T13; scan shift and reset pass on R10, the ACL-drop counter E5 and K10; `ir-top` and `nested-pins` as below; the top's Liberty agrees with the routed top at every input and at the descriptor and command outputs, but not at 8 south-edge outputs (24 ps at SS, a listed miss); each check fails on its bad inputs | `make gatesim flat-sta targets ir-top nested-pins gatesim-bad flat-bad ir-bad nested-pins-bad` on R7, K9 and T13; `make scan-sim-cbd_counter xprop-cbd_counter gatesim-eco scan-sim-cbd_rank xprop-cbd_rank` on R10, E5, K10; `make handoff-check handoff-check-bad` on T13 |
-| Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | counter: 34 added, 15 removed, 0 moved, `frozen` and `equiv` pass, signed off; every chain shifts with the new flops (`make gatesim-eco`); top: 0 added or moved, `frozen` passes (ET1) | E5, ET1, ET1b |
-| Sign-off | SIGNOFF PASS at every level | counter PASS; counter ECO revision PASS; rank FAIL (slew at 6 pins by 1.8 ps, pending); top OPEN (IR and DRC with 'tool:' rows), on R7's and K9's views; the top's ECO revision OPEN on the same rows (timing passes under the new constraint) | R10, E5, K10, T13, ET1, ET1b |
+| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins, the top's Liberty | on R10, E5, K11 and T14: scan shift and reset pass at every level and for the ACL-drop counter; flat timing passes in func (setup +6.7 ps at SS, hold +5.3 ps at FF, across the boundaries +105.8 ps and +22.2 ps) and in shift (setup +5,436.6 ps at SS, hold +4.6 ps at FF); `targets` misses only the placed count; `ir-top` passes (1.25% VDD, 1.64% VSS); `nested-pins` passes (385 of 385 markers on nested supply bars, T14 and ET2); the top's Liberty agrees with the routed top at all 559 port figures within 1.56 ps at SS and 1.45 ps at FF, for both revisions; each check fails on its bad inputs | `make scan-sim-cbd_top xprop-cbd_top gatesim-eco flat-sta targets ir-top nested-pins handoff-check` on T14, `make scan-sim-cbd_rank xprop-cbd_rank` on K11; the bad-input rules as listed below |
+| Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | counter: 34 added, 15 removed, 0 moved, `frozen` and `equiv` pass, signed off; every chain shifts with the new flops (`make gatesim-eco`); top: 0 added or moved, `frozen` passes (ET2) | E5, ET2 |
+| Sign-off | SIGNOFF PASS at every level | counter PASS; counter ECO revision PASS; rank PASS; top OPEN (port skew pending; IR and DRC with 'tool:' rows), T14; the top's ECO revision OPEN (port skew pending; IR and DRC with 'tool:' rows), ET2 | R10, E5, K11, T14, ET2 |
 
 ## What is closed and what is open
 
@@ -75,32 +72,38 @@ top IR and nested-pin checks, each seen to fail on a bad input.
 
 Open, each with its figure in `signoff/pending` or in the run records:
 
-- The rank (K10) misses the 320 ps slew limit by at most 1.8 ps at six
-  inputs on one 60-load net after its timing ECO routed every wire again.
-  The ECO's slew repair acts at drivers only, and taking the driver of a load
-  pin's net is the fix, not yet run.
-- The top has not been rebuilt on the partitions of the last pass (R10, E5,
-  K10), so the tops of record (T13, ET1) rest on R7's, E3's and K9's views,
-  and the top's sign-off, flat timing, scan shift and IR check have not been
-  run on the new partitions. Read after its tree, the top's `core_clk`
-  spreads over 114.5 ps at FF (T13), partly by design for the port
-  registers' window; its gated branches are not balanced yet.
+- The top (T14) misses the port-skew window at SS: `u_through.s1_valid` is
+  48.8 ps ahead of the port registers' mean against 47.15 ps, and one more
+  register is outside. Balancing the gated branches moved the mean later,
+  and `s1_valid` had no late leaf of its own, as `s1_data` has. The top's
+  flow now gives it one; the top has not been built with it.
+- T14 was placed and repaired on K10's views and signed off on K11's, which
+  differ by one buffer swapped inside the rank and its reroute. Its routed
+  database had its 30 buffered output ports' net names swapped by a script
+  (`runs/tools/port_net_names.tcl`), since the placement hook of that build
+  named the nets wrongly in the written netlist; the hook is corrected but
+  not yet run through a whole top. A clean build of every level at the
+  current commit, the release run, has not been made.
+- The placed count is 96,211 standard cells against the requirements' about
+  110,000 (`targets` fails against 99,000 to 121,000): the clock-tree work
+  removed about 5,000 hold buffers from the partitions, and nothing is
+  padded.
 - The top's static IR drop, which the sign-off command (version 1.6d, runs
-  T6, T9, T12 and T13) still reads at 3.5% with each partition's current at
-  one node; the project's own check reads 1.25% on VDD and 1.64% on VSS with
-  the current on the partitions' feed vias. DRC's 385 M4.W.3 markers lie on
-  pins of the register files nested in the counters, which the top's deck
+  T6 to T14) still reads at 3.5% with each partition's current at one node;
+  the project's own check reads 1.25% on VDD and 1.64% on VSS with the
+  current on the partitions' feed vias (T14). DRC's 385 M4.W.3 markers lie
+  on pins of the register files nested in the counters, which the top's deck
   does not draw. Both items have 'tool:' rows and an own check, at the top
-  and at its ECO revision.
-- The top's Liberty view understates eight south-edge outputs (`scan_out`,
-  `ring_out_data[2]`) by up to 24 ps at SS and 26 ps at FF against the
-  routed top, because their long unbuffered wires to the pin see the port
-  load that the model leaves to the driver (`make handoff-check` fails, T13).
-  A buffer at those pins in the next top run is the fix.
-- The rank's hold repair, which gated branches 40 ps apart and scan hops
-  between them made wide (6,955 hold buffers in K9), is now 2,208 after
-  routing in K10. The balance and the scan order are in the partitions' flow,
-  but not yet in the top's.
+  and at its ECO revision, and were tried again on T14 and ET2 with the same
+  result.
+- The top's hold buffers (3,221 in T14) are mostly the input hold that the
+  port-skew window puts on the descriptor inputs (128 endpoints needing 70 to
+  90 ps at the tree) and the 12 ps level margin on scan hops inside one
+  gated branch; balancing the branches cut the register-to-register misses
+  by a fifth (`runs/ninth-pass.rst`).
+- The timing ECO's slew repair swaps buffers only: a register that drives a
+  net near the slew limit (in K11 `harmonic_low_q[13]`, below it after
+  routing) is left to the router.
 - Three mutant survivors of the top's bench stand: the macro hold-off under
   test_mode (top 18), which needs `scan_en` at the top and would stop the
   gate-level run, the sweep's skid valid (top 107), which the top's ports
@@ -134,7 +137,7 @@ running the coverage and mutant checks on every landing.
 | `signoff/` | Sign-off configurations, the specification's limits and the pending list |
 | `designs/` | Design descriptions read by the sign-off tool |
 | `doc/` | Specification, interface, design review and integration notes |
-| `runs/` | Runs table, run records, the sign-off record and layout pictures |
+| `runs/` | Runs table, run records, the sign-off record, layout pictures, and the script that mended run T14's port net names (`runs/tools/`) |
 | `tests/` | The CI script, the gate-level and flat-timing checks, and the inputs that the project writes (`tests/cases/`) |
 
 ## Tools
@@ -146,7 +149,7 @@ only its `SIGNOFF PASS` counts as signed off.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage and mutant checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, the patch of the ACL-drop revision and the function runs of its counter and top, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took about 20 minutes beside a layout run and ended `15 passed, 0 failed` at commits d962b10 and fd65869. The layout and the full sign-off are not in CI; they took about four and a half hours in the last pass.
+The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage and mutant checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, the patch of the ACL-drop revision and the function runs of its counter and top, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took about 20 minutes beside a layout run and ended `15 passed, 0 failed` at commits d962b10, fd65869 and b5f8915. The layout and the full sign-off are not in CI; they took about four and a half hours in the last pass.
 
 Each level is built stage by stage under `build/<level>/`. `make signoff`
 chains every stage from a clean checkout to GDS, then the project's own checks
@@ -157,13 +160,13 @@ their finish and views and everything after them at 964bf8f (the commits in
 between changed no input of the partitions' earlier stages but for a block of
 `flow/lib/cts_post.tcl` that only the top uses). The top and the checks took
 109 minutes under `make -j3 signoff`; it ended with an error, as it must
-while the design has misses. The latest runs were built on a new machine
-from an empty `build/`, in one folder, with the make targets that `make
-signoff` chains, run side by side: the partitions (R7, E3 and K9) at commit
-fe2856c, and the top (T13) from synthesis on their views, then the top of
-the ECO revision (ET1). R7 and E3 gave the figures of R6 and E2 exactly, and
-K9, the rank's first build by one `make` through its timing ECO, gave those
-of the hand-built K8e (`runs/seventh-pass.rst`). The steps:
+while the design has misses. The latest runs were built in one build folder with the make targets that
+`make signoff` chains: the rank's repair stage again from K10's database
+(K11) at commit f49819f, and the top (T14) from synthesis at the same commit
+on R10's and K10's views, signed off on K11's after its output ports' net
+names were swapped by `runs/tools/port_net_names.tcl` (`runs/ninth-pass.rst`).
+No clean build at one commit has been made since runs R7, E3, K9 and T13.
+The steps:
 
     make views-cbd_counter views-cbd_rank     # partitions to GDS and hand-off views
     make signoff-cbd_counter signoff-cbd_rank signoff-cbd_counter_eco
