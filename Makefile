@@ -127,12 +127,13 @@ final-cbd_rank: repair-cbd_rank
 
 # Routed database, GDS, netlist, parasitics and constraints under the names
 # that the sign-off configuration reads
+# A file is copied only when its content changed: a new date on a partition's
+# GDS would make the top merge again after its sign-off.
 handoff-%: final-%
-	cp build/$*/results/6_final.odb build/$*/final.odb
-	cp build/$*/results/6_final.gds build/$*/final.gds
-	cp build/$*/results/6_final.v build/$*/final.v
-	cp build/$*/results/6_final.spef build/$*/final.spef
-	cp build/$*/results/6_final.sdc build/$*/final.sdc
+	for stage in odb gds v spef sdc; do \
+	  cmp -s build/$*/results/6_final.$$stage build/$*/final.$$stage || \
+	    cp build/$*/results/6_final.$$stage build/$*/final.$$stage || exit 1; \
+	done
 
 # Hand-off views of a routed partition, one corner per session
 views-%: handoff-%
@@ -167,22 +168,67 @@ picture-%: handoff-%
 signoff-%:
 	signoff run signoff/$*.toml --out build/signoff/$* $(SIGNOFF_ARGS)
 
-# Every level from the RTL to GDS, the project's own checks and the full
-# sign-off of each level, then the own checks that read the top's sign-off
-# results. A failing step does not stop the others. The top's sign-off
-# follows the partitions', whose reports its levels check reads, and each
-# revision's top follows its own counter.
-.PHONY: signoff
+# Every level and revision from the RTL to GDS, the full sign-off of each,
+# and the project's own checks, in four phases:
+# 1. the counter (then its sign-off, the ACL-drop revision and its sign-off)
+#    beside the rank (then its sign-off); each partition's sign-off follows
+#    its last merge, and nothing later touches a partition's layout;
+# 2. the top on the routed partitions' views;
+# 3. the sign-off of both tops, beside the own checks that read netlists and
+#    databases only;
+# 4. the own checks that read the tops' sign-off results, and the hand-off
+#    views of every level and revision.
+# A failing sign-off or check does not stop the others; a failing build stops
+# what needs it. Each phase prints its start time.
+SIGNOFF_RECORD ?= --record
+signoff_level = $(MAKE) --no-print-directory signoff-$(1) SIGNOFF_ARGS="$(SIGNOFF_RECORD) -j $(2)"
+phase = echo "signoff: phase $(1) at $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"
+
+.PHONY: signoff signoff-counter-branch signoff-rank-branch signoff-top-branch \
+	signoff-top-eco-branch signoff-netlist-checks signoff-result-checks
+
 signoff:
-	$(MAKE) --no-print-directory views-cbd_counter views-cbd_rank
-	$(MAKE) --no-print-directory -k picture-cbd_counter picture-cbd_rank handoff-cbd_top picture-cbd_top; \
+	$(call phase,1 partitions)
+	$(MAKE) --no-print-directory -j2 -k signoff-counter-branch signoff-rank-branch; \
 	status=$$?; \
-	$(MAKE) --no-print-directory -k gatesim flat-sta targets || status=1; \
-	$(MAKE) --no-print-directory -k signoff-cbd_counter signoff-cbd_rank signoff-cbd_counter_eco || status=1; \
-	$(MAKE) --no-print-directory signoff-cbd_top || status=1; \
-	$(MAKE) --no-print-directory signoff-cbd_top_eco || status=1; \
-	$(MAKE) --no-print-directory -k ir-top ir-bad nested-pins nested-pins-bad || status=1; \
+	[ -f build/cbd_counter/final_FF.lib ] && [ -f build/cbd_rank/final_FF.lib ] || exit 1; \
+	$(call phase,2 top); \
+	$(MAKE) --no-print-directory handoff-cbd_top picture-cbd_top || exit 1; \
+	$(call phase,3 top sign-off); \
+	$(MAKE) --no-print-directory -j3 -k signoff-top-branch signoff-top-eco-branch signoff-netlist-checks || status=1; \
+	$(call phase,4 result checks and hand-off); \
+	$(MAKE) --no-print-directory -k signoff-result-checks || status=1; \
+	$(call phase,end); \
 	exit $$status
+
+signoff-counter-branch:
+	$(MAKE) --no-print-directory views-cbd_counter picture-cbd_counter
+	status=0; \
+	$(call signoff_level,cbd_counter,4) || status=1; \
+	$(MAKE) --no-print-directory eco-cbd_counter || exit 1; \
+	$(call signoff_level,cbd_counter_eco,4) || status=1; \
+	exit $$status
+
+signoff-rank-branch:
+	$(MAKE) --no-print-directory views-cbd_rank picture-cbd_rank
+	$(call signoff_level,cbd_rank,3)
+
+signoff-top-branch:
+	$(call signoff_level,cbd_top,6)
+
+signoff-top-eco-branch:
+	$(MAKE) --no-print-directory eco-top
+	$(call signoff_level,cbd_top_eco,6)
+
+# Scan shift, reset, flat timing and targets of both revisions, and their bad inputs
+signoff-netlist-checks:
+	$(MAKE) --no-print-directory -j1 -k gatesim gatesim-eco flat-sta targets flat-sta-eco targets-eco \
+	  gatesim-bad flat-bad
+
+# IR drop, nested pins and the hand-off views with their Liberty check
+signoff-result-checks:
+	$(MAKE) --no-print-directory -j1 -k ir-top ir-bad nested-pins nested-pins-eco nested-pins-bad handoff
+	$(MAKE) --no-print-directory -j1 -k handoff-check-all handoff-check-bad
 
 # Floorplan and scan targets, then the placement gate, on what is built
 check-%:

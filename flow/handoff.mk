@@ -47,35 +47,37 @@ define handoff_top_views
 	ls $(1)
 endef
 
+# Each rule copies and models what the level's build left; it builds nothing,
+# so that the hand-off never gives a partition's layout or views a new date
+# after the sign-off (make signoff, or the level's own rules, build them).
+
 # Partitions
-handoff-views-cbd_counter: views-cbd_counter
+handoff-views-cbd_counter:
 	$(call handoff_files,cbd_counter,build/cbd_counter,build/cbd_counter,$(HANDOFF)/cbd_counter)
 	$(call handoff_partition_views,cbd_counter,build/cbd_counter/views,$(HANDOFF)/cbd_counter)
 
-handoff-views-cbd_rank: views-cbd_rank
+handoff-views-cbd_rank:
 	$(call handoff_files,cbd_rank,build/cbd_rank,build/cbd_rank,$(HANDOFF)/cbd_rank)
 	$(call handoff_partition_views,cbd_rank,build/cbd_rank/views,$(HANDOFF)/cbd_rank)
 
-handoff-views-cbd_counter_eco: eco-cbd_counter
+handoff-views-cbd_counter_eco:
 	$(call handoff_files,cbd_counter,$(ECO_BUILD),$(ECO_BUILD),$(HANDOFF)/cbd_counter_eco)
 	$(call handoff_partition_views,cbd_counter,$(ECO_BUILD)/views,$(HANDOFF)/cbd_counter_eco)
 
 # Top, on the views of the partitions that it was built on
-handoff-views-cbd_top: handoff-cbd_top
+handoff-views-cbd_top:
 	$(call handoff_files,cbd_top,build/cbd_top,build/cbd_top,$(HANDOFF)/cbd_top)
 	$(call handoff_top_views,$(HANDOFF)/cbd_top,build/cbd_top/final.odb,build/cbd_top/final.spef,$(COUNTER_VIEWS))
 
 # The ECO revision's top has the base top's netlist and parasitics, and its
 # models take the ECO counter's views.
-handoff-views-cbd_top_eco: eco-top
+handoff-views-cbd_top_eco:
 	$(call handoff_files,cbd_top,$(TOP_ECO),build/cbd_top,$(HANDOFF)/cbd_top_eco)
 	$(call handoff_top_views,$(HANDOFF)/cbd_top_eco,$(TOP_ECO)/final.odb,build/cbd_top/final.spef,$(CURDIR)/$(ECO_BUILD)/views)
 
-# Every level, partitions ahead of the tops that read their views
+# Every level and revision
 handoff:
-	$(MAKE) --no-print-directory handoff-views-cbd_counter handoff-views-cbd_rank
-	$(MAKE) --no-print-directory handoff-views-cbd_top
-	$(MAKE) --no-print-directory handoff-views-cbd_counter_eco
-	$(MAKE) --no-print-directory handoff-views-cbd_top_eco
+	$(MAKE) --no-print-directory handoff-views-cbd_counter handoff-views-cbd_rank \
+	  handoff-views-cbd_top handoff-views-cbd_counter_eco handoff-views-cbd_top_eco
 
 include tests/handoff/rules.mk

@@ -11,6 +11,11 @@ nested_check = $(or $(PYTHON_EXE),python3) tests/drc/nested_pins.py --gds $(1) -
 nested-pins:
 	$(call nested_check,$(NESTED_GDS),$(NESTED_MARKERS))
 
+# The ACL-drop revision's top
+.PHONY: nested-pins-eco
+nested-pins-eco:
+	$(call nested_check,build/cbd_top_eco/final.gds,build/signoff/cbd_top_eco/drc/violations.txt)
+
 # Bad inputs
 # Each must make the check fail for its own reason: the first M4.W.3 marker
 # moved 5 um east, off its bar and into the gap beside its register file, a

@@ -66,6 +66,17 @@ flat_targets = python3 tests/flat/targets.py --counter $(FLAT_COUNTER_DB) --rank
 targets:
 	$(flat_targets) $(if $(TB_LOGS),--logs $(TB_LOGS))
 
+# The ACL-drop revision: the ECO counter's netlist, parasitics and database in
+# the four placements, with the base top and rank (the ECO top keeps the base
+# top's netlist and parasitics), and the bench logs of the base run
+.PHONY: flat-sta-eco targets-eco
+flat_eco = FLAT_COUNTER=build/cbd_counter_eco/final FLAT_COUNTER_DB=build/cbd_counter_eco/final.odb
+flat-sta-eco:
+	$(MAKE) --no-print-directory flat-sta FLAT_STAGE=final $(flat_eco) FLAT_OUT=$(CURDIR)/build/flat/eco
+targets-eco:
+	$(MAKE) --no-print-directory targets FLAT_STAGE=final $(flat_eco) \
+	  TB_LOGS="$(or $(TB_LOGS),build/flat/tb/workload.log build/flat/tb/worst_case.log)"
+
 # Bad inputs
 # Each must make its check fail for its own reason: a top-to-partition net
 # delayed by a chain of buffers, a shorter core period, a cell that no library

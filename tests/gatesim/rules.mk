@@ -15,11 +15,19 @@ xprop-%:
 	$(GATESIM) xprop $*
 
 # The ACL-drop revision's counter, whose new flops join the chains
+# and the ECO revision's top: the base top's and rank's netlists around it
 gatesim-eco:
 	mkdir -p build/gatesim/eco_netlist
 	cp build/cbd_counter_eco/final.v build/gatesim/eco_netlist/cbd_counter.v
-	NETLIST_DIR=$(CURDIR)/build/gatesim/eco_netlist python3 tests/gatesim/gatesim.py scan cbd_counter
-	NETLIST_DIR=$(CURDIR)/build/gatesim/eco_netlist python3 tests/gatesim/gatesim.py xprop cbd_counter
+	cp build/cbd_rank/final.v build/gatesim/eco_netlist/cbd_rank.v
+	cp build/cbd_top/final.v build/gatesim/eco_netlist/cbd_top.v
+	status=0; \
+	for check in scan xprop; do \
+	  for level in cbd_counter cbd_top; do \
+	    NETLIST_DIR=$(CURDIR)/build/gatesim/eco_netlist python3 tests/gatesim/gatesim.py $$check $$level || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # Netlists of the placed databases, for use before the final ones exist
 gatesim-netlists:

@@ -29,6 +29,17 @@ handoff-check:
 	tail -n 1 $(HANDOFF_CHECK)/model_$(HANDOFF_CHECK_CORNER).log; \
 	exit $$status
 
+# Both corners of both revisions
+.PHONY: handoff-check-all
+handoff-check-all:
+	status=0; \
+	for corner in slow fast; do \
+	  $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_CORNER=$$corner || status=1; \
+	  $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_CORNER=$$corner HANDOFF_CHECK_LEVEL=cbd_top_eco \
+	    COUNTER_VIEWS=$(CURDIR)/build/cbd_counter_eco/views || status=1; \
+	done; \
+	exit $$status
+
 # Bad inputs, on the flat table of handoff-check
 # Each must make the check fail for its own reason: the setup of desc_in_valid
 # 20 ps later in the model, a missing model, and a flat table without its
