@@ -96,8 +96,12 @@ export CBD_LINE_STEP = 40
 # Run T14, with the gated branches balanced, clocked u_through.s1_valid
 # 48.8 ps ahead of that mean at SS (routed), the worst of the two port
 # registers outside the window and about 10 ps ahead of the command
-# registers, so it gets a buffer of its own as well (not yet run).
-export CBD_LATE_REGISTERS = u_through.desc_out_data*:1 u_through.s1_data*:1 u_through.s1_valid*:1
+# registers, so it gets a buffer of its own as well. With that, the release
+# run at 169ed09 clocked u_timer.busy_seen[4], which samples the rank's busy
+# pin, 48.8 ps ahead of the mean at SS, the only port
+# register outside, so the five busy_seen registers get a buffer too.
+export CBD_LATE_REGISTERS = u_through.desc_out_data*:1 u_through.s1_data*:1 u_through.s1_valid*:1 \
+	u_timer.busy_seen*:1
 # A scan hop inside one gated branch has 12 to 20 ps of hold at FF with the
 # tree just built, so the 30 ps margin of run T4 gave most of the 5,500 scan
 # flops a hold buffer (run T5 stopped at 9,773). The top repairs to the
