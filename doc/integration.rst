@@ -25,8 +25,17 @@ routing. Each output whose driver lies more than 20 um from its pin (31 of
 them, among them every ``scan_out``) now has a buffer at the pin, and the
 top's Liberty agrees with the routed T14 within 1.56 ps at every port
 (``make handoff-check``). Its port skew misses the window at SS by 1.7 ps at
-``u_through.s1_valid``, a third open item, whose fix is in the flow but not
-yet built. The figures below are T13's where T14's are not named.
+``u_through.s1_valid``. The figures below are T13's where T14's are not
+named.
+
+The release run at commit 169ed09 (T15 and its ECO revision ET3, every level
+rebuilt from a clean checkout) keeps T14's outline, pins, grid, chains and
+output buffers. Its Liberty agrees with the routed top within 1.49 ps at SS
+and 1.44 ps at FF. It gives ``u_through.s1_valid`` a late leaf, and misses
+the port-skew window at SS by 1.6 ps at ``u_timer.busy_seen[4]``, which
+samples the rank's busy pin, a third open item whose fix (a late leaf for
+the ``busy_seen`` registers) is in the flow but not yet in a release run.
+The hand-off views of that run are therefore not a release.
 
 Outline and pins
 ----------------

@@ -502,6 +502,51 @@ the working tree ahead of the commit named, with the settings that
      - 0, 385 M4.W.3 markers
      - 3.50% VDD
      - 18,972 (0 added or moved)
+   * - R11
+     - 169ed09 (release run, clean checkout, ``make signoff``)
+     - ``cbd_counter``
+     - PASS
+     - +9.0 / +2,273
+     - +5.3
+     - 0, 0
+     - 0.73%
+     - 8,312
+   * - E6
+     - 169ed09 (release run, ECO on R11)
+     - ``cbd_counter_eco``
+     - PASS
+     - +9.7 / +2,274
+     - +5.3
+     - 0, 0
+     - 0.73%
+     - 34 added, 15 removed
+   * - K12
+     - 169ed09 (release run)
+     - ``cbd_rank``
+     - PASS
+     - +6.1 / +2,182
+     - +7.4
+     - 0, 0
+     - 0.31%
+     - 43,991
+   * - T15
+     - 169ed09 (release run, on R11's and K12's views)
+     - ``cbd_top``
+     - FAIL (port skew at ``u_timer.busy_seen[4]``, 48.8 ps against 47.15; IR and DRC 'tool:')
+     - +10.3 / +5,419
+     - +8.8
+     - 0, 353 M4.W.3 markers
+     - 3.50% VDD
+     - 19,010
+   * - ET3
+     - 169ed09 (release run, T15 with the ECO counters)
+     - ``cbd_top_eco``
+     - FAIL (port skew as T15; IR and DRC 'tool:')
+     - +10.3 / +5,419
+     - +8.8
+     - 0, 353 M4.W.3 markers
+     - 3.50% VDD
+     - 19,010 (0 added or moved)
 
 Records
 -------
@@ -545,3 +590,7 @@ Records
   branches and output buffers, the top on the new partitions (T14) and its ECO
   revision (ET2); ``cbd_rank_routed.png`` is now run K11 and
   ``cbd_top_routed.png`` run T14.
+* ``release.rst``: the release run of ``make signoff`` at 169ed09 from a clean
+  checkout (R11, E6, K12, T15, ET3), which failed the top's port-skew window
+  by 1.6 ps, and the change that follows; ``cbd_top_routed.png`` is now run
+  T15.

@@ -10,22 +10,25 @@ level `cbd_top` holds four placements of the counter partition `cbd_counter`
 (eight 128x64 two-port register files each) and one rank partition
 `cbd_rank` (four 256x32 SRAMs).
 
-![cbd_top routed, run T14: the four counters and the rank in blue under the M8/M9 supply mesh](runs/cbd_top_routed.png)
+![cbd_top routed, run T15 (the release run at 169ed09): the four counters and the rank in blue under the M8/M9 supply mesh](runs/cbd_top_routed.png)
 
-The design is **not signed off**. The last pass repaired the rank's slew
-miss in the timing ECO (run K11, `SIGNOFF PASS`), balanced the top's gated
-clock branches, put buffers at the top's far-driven outputs, and built the
-top on the rebuilt partitions (run T14, on R10 and K11) with its ACL-drop
-revision (ET2). The counter (R10), its ECO revision (E5) and the rank (K11)
-pass. T14 passes setup (+11.0 ps) and hold (+8.2 ps), flat timing, scan
-shift and the check of its hand-off Liberty (every port within 1.6 ps), and
-misses the port-skew window at SS by 1.7 ps at `u_through.s1_valid` (pending;
-the flow now gives that register a late leaf, not yet run). The top's other
-open items are the static IR drop, which the command models with each
+The design is **not signed off**, and **release 1.0 has not been made**.
+The release run, one `make signoff` at commit 169ed09 from a clean checkout
+with an empty `build/` (4 h 54 min, `runs/release.rst`), built every level
+and both revisions and ran every sign-off and own check. The counter (R11),
+its ACL-drop revision (E6) and the rank (K12) pass, and repeat R10, E5 and
+K11 figure for figure. The top (T15) and its ACL-drop revision (ET3) fail:
+`u_timer.busy_seen[4]` is clocked 48.8 ps ahead of the mean at SS against
+the 47.15 ps port-skew window, the one register of 332 outside. T14's
+register outside, `u_through.s1_valid`, is inside with the late leaf that
+this run was the first to build; the flow now gives the `busy_seen`
+registers one too, which needs another release run. The top passes setup
+(+10.3 ps) and hold (+8.8 ps), flat timing, scan shift, the four-state reset
+check and the check of its hand-off Liberty (every port within 1.5 ps). Its
+other open items are the static IR drop, which the command models with each
 partition's current at one node, and DRC markers on pins that the top's deck
-does not draw, both with 'tool:' rows. ET2, T14 with the ACL-drop counters merged, adds and moves nothing at the top and is OPEN on the same three rows. Every miss is listed in
-`signoff/pending` with its figure, and `runs/ninth-pass.rst` records the
-last pass. No release has been made.
+does not draw, both with 'tool:' rows. ET3 adds and moves nothing at the
+top. Every miss is listed in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -36,28 +39,28 @@ typical-only views is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +9.0 ps (ECO revision +9.7 ps); rank +6.1 ps; top +11.0 ps (ECO revision +11.0 ps) | R10, E5, K11, T14, ET2 |
-| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +5.3 ps (ECO revision +5.3 ps); rank +7.4 ps; top +8.2 ps (ECO revision +8.2 ps); flat timing of the whole hierarchy +5.3 ps at FF | R10, E5, K11, T14, ET2 |
-| Scan shift | 100 MHz | setup above +2.1 ns at every partition and +5.4 ns at the top (T14: +5.42 ns); every chain shifts in the gate-level run | R10, E5, K11, T14 |
+| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +9.0 ps (ECO revision +9.7 ps); rank +6.1 ps; top +10.3 ps (ECO revision +10.3 ps) | R11, E6, K12, T15, ET3 (release run) |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +5.3 ps (ECO revision +5.3 ps); rank +7.4 ps; top +8.8 ps (ECO revision +8.8 ps); flat timing of the whole hierarchy +5.3 ps at FF, both revisions | R11, E6, K12, T15, ET3 |
+| Scan shift | 100 MHz | setup above +2.1 ns at every partition and +5.4 ns at the top (T15: +5.42 ns); every chain shifts in the gate-level run, both revisions | R11, E6, K12, T15 |
 | Ring clock | 125 MHz, 3.6 ns port budgets | timed in the top's func mode; its port registers within 17.6 ps of their mean | T13 |
-| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 20.2 ps; rank 27.4 ps; top 48.8 ps at SS, 2 of 332 registers outside (pending; 32.4 ps at TT, 23.6 ps at FF) | R10, K11, T14 |
-| Slew | 320 ps data, 60 ps clock | within the limits at every level (rank 311.8 ps at FF after K11's repair; top data 280.3 ps at SS, clock 48.0 ps at TT) | R10, K11, T14 |
+| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 20.2 ps; rank 27.4 ps; top 48.8 ps at SS at `u_timer.busy_seen[4]`, 1 of 332 registers outside (FAIL in the release run; pending; 32.1 ps at TT, 23.1 ps at FF) | R11, K12, T15 |
+| Slew | 320 ps data, 60 ps clock | within the limits at every level (rank 311.8 ps at FF after its ECO; top data 279.4 ps at SS, clock 48.3 ps at TT) | R11, K12, T15 |
 | Throughput | one descriptor per cycle | 1.000 | bench workload, R4, K3, T4 |
 | Descriptor latency | at most 5 cycles, fixed | 5 for every descriptor | bench, R4, K3, T4 |
 | Window close | 1,100 + LIST_DEPTH cycles | 1,092 against 1,148 at LIST_DEPTH 48 (worst case) | bench worst_case, targets |
-| Placed instances | about 110,000 | 96,211 standard cells, taps and fill apart: the top 18,972, each counter 8,312, the rank 43,991; the eighth pass's clock-tree work removed about 5,000 hold buffers, and nothing is padded (`targets` fails against 99,000 to 121,000, pending) | targets on R10, K11, T14 |
+| Placed instances | about 110,000 | 96,249 standard cells, taps and fill apart: the top 19,010, each counter 8,312, the rank 43,991 (ECO revision 96,325); the eighth pass's clock-tree work removed about 5,000 hold buffers, and nothing is padded (`targets` fails against 99,000 to 121,000, pending) | targets on R11, K12, T15 |
 | Starting utilization | 52% counter, 54% rank | 52.2%, 53.6%; routed, 80.8% and 65.1% with the macros | targets on R7, K9 |
-| Top outline | about 2:1, long in x | 355.05 x 177.93 um (counter 108.00 x 42.39 um, rank 112.86 x 113.13 um) | T14 |
+| Top outline | about 2:1, long in x | 355.05 x 177.93 um (counter 108.00 x 42.39 um, rank 112.86 x 113.13 um) | T15 |
 | Channels between partitions | plain, at most 12 um | 12 um within each row; north counters on the die edge | targets |
 | Layers | partitions M1 to M6, top M7, M8/M9 power | as routed; the sign-off routing check holds the top's signals to M7 | R4, K3, T4 |
-| SLVT share | at most 25% per level | 0.8% counter, 1.1% rank, 1.1% top, of cells | targets on R10, K11, T14 |
-| Static IR drop | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73%, rank 0.31%; top 3.50% VDD and 3.26% VSS in the command's model (pending, 'tool:'), 1.25% on VDD and 1.64% on VSS with each partition's current on its vias (`make ir-top`, T14) | R10, K11, T14 |
-| DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the partitions; LVS passes at the top; DRC at the top keeps 385 markers of M4.W.3 on the supply bars of register files inside the counters (pending, 'tool:'; `make nested-pins`: 385 of 385, T14 and ET2) | R10, K11, T14 |
+| SLVT share | at most 25% per level | 0.8% counter, 1.1% rank, 1.1% top, of cells | targets on R11, K12, T15 |
+| Static IR drop | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73%, rank 0.31%; top 3.50% VDD and 3.26% VSS in the command's model (pending, 'tool:'), 1.25% on VDD and 1.64% on VSS with each partition's current on its vias (`make ir-top`, T15); each rail in all, partition plus top: 0.73% + 1.64% = 2.37% at most, against 3% | R11, K12, T15 |
+| DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the partitions; LVS passes at the top; DRC at the top keeps 353 markers of M4.W.3 on the supply bars of register files inside the counters (pending, 'tool:'; `make nested-pins`: 353 of 353, T15 and ET3) | R11, K12, T15, ET3 |
 | Coverage | 90% of lines and branches | 100% and 100% in the counter and the rank; top 99.6% and 99.4% | R7, K9, T13 |
 | Mutants | 26 of 30 and 14 of 20 | counter 30/30 and 20/20 with the counter's own bench (29/30 and 19/20 by the design's own bench alone, which a release counts), rank 30/30 and 20/20, top 29/30 and 18/20 | R7, K9, T13 |
-| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins, the top's Liberty | on R10, E5, K11 and T14: scan shift and reset pass at every level and for the ACL-drop counter; flat timing passes in func (setup +6.7 ps at SS, hold +5.3 ps at FF, across the boundaries +105.8 ps and +22.2 ps) and in shift (setup +5,436.6 ps at SS, hold +4.6 ps at FF); `targets` misses only the placed count; `ir-top` passes (1.25% VDD, 1.64% VSS); `nested-pins` passes (385 of 385 markers on nested supply bars, T14 and ET2); the top's Liberty agrees with the routed top at all 559 port figures within 1.56 ps at SS and 1.45 ps at FF, for both revisions; each check fails on its bad inputs | `make scan-sim-cbd_top xprop-cbd_top gatesim-eco flat-sta targets ir-top nested-pins handoff-check` on T14, `make scan-sim-cbd_rank xprop-cbd_rank` on K11; the bad-input rules as listed below |
-| Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | counter: 34 added, 15 removed, 0 moved, `frozen` and `equiv` pass, signed off; every chain shifts with the new flops (`make gatesim-eco`); top: 0 added or moved, `frozen` passes (ET2) | E5, ET2 |
-| Sign-off | SIGNOFF PASS at every level | counter PASS; counter ECO revision PASS; rank PASS; top OPEN (port skew pending; IR and DRC with 'tool:' rows), T14; the top's ECO revision OPEN (port skew pending; IR and DRC with 'tool:' rows), ET2 | R10, E5, K11, T14, ET2 |
+| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins, the top's Liberty | in the release run (R11, E6, K12, T15, ET3): scan shift and reset pass at every level and for the ACL-drop counter, alone and in the top; flat timing passes in func (setup +6.7 ps at SS, hold +5.3 ps at FF, across the boundaries +82.2 ps and +21.2 ps) and in shift (setup +5,431.0 ps at SS, hold +6.4 ps at FF), and for the ECO revision (+6.7, +5.3, +5,431.0 and +6.5 ps); `targets` misses only the placed count; `ir-top` passes (1.25% VDD, 1.64% VSS); `nested-pins` passes (353 of 353, both revisions); the top's Liberty agrees with the routed top at all 559 port figures within 1.49 ps at SS and 1.44 ps at FF (ECO revision 1.50 and 1.43 ps); each check fails on its bad inputs | `make signoff` at 169ed09 (`runs/release.rst`) |
+| Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | counter: 34 added, 15 removed, 0 moved, `frozen` and `equiv` pass, signed off; every chain shifts with the new flops (`make gatesim-eco`); top: 0 added or moved, `frozen` passes | E6, ET3 |
+| Sign-off | SIGNOFF PASS at every level | counter PASS; counter ECO revision PASS; rank PASS; top FAIL (port skew by 1.6 ps; IR and DRC with 'tool:' rows open); the top's ECO revision FAIL (the same) | R11, E6, K12, T15, ET3 (release run at 169ed09) |
 
 ## What is closed and what is open
 
@@ -65,42 +68,41 @@ Closed: the specification, interface and review documents; the RTL of all
 three levels at full size; the reference model, the top's testbench (twelve sign-off runs and two more cases) and a counter's own testbench;
 constraints for the func and shift modes; the flow from RTL to GDS for every
 level with scan, clock trees, routing, fill and hand-off views, driven by
-make, and rebuilt from an empty `build/` by one `make signoff`; the full
-sign-off run of every level; the top's M8/M9 supply mesh with bump feed points
+make, and rebuilt from an empty `build/` by one `make signoff` (the
+release run, 4 h 54 min at 169ed09); the full sign-off run of every level; the top's M8/M9 supply mesh with bump feed points
 generated from the grid; the project's own gate-level, flat timing, target,
 top IR and nested-pin checks, each seen to fail on a bad input.
 
 Open, each with its figure in `signoff/pending` or in the run records:
 
-- The top (T14) misses the port-skew window at SS: `u_through.s1_valid` is
-  48.8 ps ahead of the port registers' mean against 47.15 ps, and one more
-  register is outside. Balancing the gated branches moved the mean later,
-  and `s1_valid` had no late leaf of its own, as `s1_data` has. The top's
-  flow now gives it one; the top has not been built with it.
-- T14 was placed and repaired on K10's views and signed off on K11's, which
-  differ by one buffer swapped inside the rank and its reroute. Its routed
-  database had its 30 buffered output ports' net names swapped by a script
-  (`runs/tools/port_net_names.tcl`), since the placement hook of that build
-  named the nets wrongly in the written netlist; the hook is corrected but
-  not yet run through a whole top. A clean build of every level at the
-  current commit, the release run, has not been made.
-- The placed count is 96,211 standard cells against the requirements' about
+- Release 1.0: the release run at 169ed09 (`runs/release.rst`) failed the
+  top's port-skew window at SS by 1.6 ps: `u_timer.busy_seen[4]`, which
+  samples the rank's busy pin, is 48.8 ps ahead of the mean against
+  47.15 ps, in both revisions. The flow now gives the five `busy_seen`
+  registers a late leaf (`CBD_LATE_REGISTERS`). The release needs one more
+  whole `make signoff` from a clean checkout; until then no release exists.
+- The placed count is 96,249 standard cells against the requirements' about
   110,000 (`targets` fails against 99,000 to 121,000): the clock-tree work
   removed about 5,000 hold buffers from the partitions, and nothing is
   padded.
 - The top's static IR drop, which the sign-off command (version 1.6d, runs
-  T6 to T14) still reads at 3.5% with each partition's current at one node;
+  T6 to T15) still reads at 3.5% with each partition's current at one node;
   the project's own check reads 1.25% on VDD and 1.64% on VSS with the
-  current on the partitions' feed vias (T14). DRC's 385 M4.W.3 markers lie
+  current on the partitions' feed vias (T15). DRC's 353 M4.W.3 markers lie
   on pins of the register files nested in the counters, which the top's deck
   does not draw. Both items have 'tool:' rows and an own check, at the top
-  and at its ECO revision, and were tried again on T14 and ET2 with the same
-  result.
-- The top's hold buffers (3,221 in T14) are mostly the input hold that the
-  port-skew window puts on the descriptor inputs (128 endpoints needing 70 to
-  90 ps at the tree) and the 12 ps level margin on scan hops inside one
-  gated branch; balancing the branches cut the register-to-register misses
-  by a fifth (`runs/ninth-pass.rst`).
+  and at its ECO revision, and were read again in the release run with the
+  same result.
+- The top's hold buffers (about 3,200 in T14 and T15) are mostly the input
+  hold that the port-skew window puts on the descriptor inputs (128
+  endpoints needing 70 to 90 ps at the tree) and the 12 ps level margin on
+  scan hops inside one gated branch; balancing the branches cut the
+  register-to-register misses by a fifth (`runs/ninth-pass.rst`). The rank
+  keeps 2,208 hold buffers and the counter 375, above the hundreds that the
+  clock-tree work aimed at.
+- The port-skew window is kept by naming the registers that come out early
+  (`CBD_LATE_REGISTERS`), one release run at a time; the flow has no step
+  that finds them by itself.
 - The timing ECO's slew repair swaps buffers only: a register that drives a
   net near the slew limit (in K11 `harmonic_low_q[13]`, below it after
   routing) is left to the router.
@@ -152,31 +154,32 @@ only its `SIGNOFF PASS` counts as signed off.
 The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage and mutant checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, the patch of the ACL-drop revision and the function runs of its counter and top, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took about 20 minutes beside a layout run and ended `15 passed, 0 failed` at commits d962b10, fd65869 and b5f8915. The layout and the full sign-off are not in CI; they took about four and a half hours in the last pass.
 
 Each level is built stage by stage under `build/<level>/`. `make signoff`
-chains every stage from a clean checkout to GDS, then the project's own checks
-and the full sign-off of each level, the top's last. From a clean checkout
-with an empty `build/` it rebuilt every level for runs R4, K3 and T4: the
-partitions through routing at commit 13a3d5e, then, in the same build folder,
-their finish and views and everything after them at 964bf8f (the commits in
-between changed no input of the partitions' earlier stages but for a block of
-`flow/lib/cts_post.tcl` that only the top uses). The top and the checks took
-109 minutes under `make -j3 signoff`; it ended with an error, as it must
-while the design has misses. The latest runs were built in one build folder with the make targets that
-`make signoff` chains: the rank's repair stage again from K10's database
-(K11) at commit f49819f, and the top (T14) from synthesis at the same commit
-on R10's and K10's views, signed off on K11's after its output ports' net
-names were swapped by `runs/tools/port_net_names.tcl` (`runs/ninth-pass.rst`).
-No clean build at one commit has been made since runs R7, E3, K9 and T13.
-The steps:
+chains everything from a clean checkout: every level and revision to GDS,
+the full sign-off of each, the project's own checks of both revisions and
+the hand-off views. It runs in four phases, each of which prints its start
+time: (1) the counter, its sign-off, the ACL-drop counter and its sign-off,
+beside the rank and its sign-off; (2) the top on the routed partitions'
+views; (3) the sign-off of both tops beside the netlist checks (`gatesim`,
+`gatesim-eco`, `flat-sta`, `targets`, `flat-sta-eco`, `targets-eco`,
+`gatesim-bad`, `flat-bad`); (4) the checks that read the tops' sign-off
+results (`ir-top`, `ir-bad`, `nested-pins`, `nested-pins-eco`,
+`nested-pins-bad`), `make handoff`, `handoff-check-all` and
+`handoff-check-bad`. A failing check does not stop the others, and the run
+ends with an error while anything fails. Sign-off runs record their figures
+in `runs/signoff.csv`. Nothing after a partition's sign-off gives its layout
+or views a new date, since the top would otherwise merge or build again. The
+release run is recorded in `runs/release.rst`. The steps, one by one:
 
     make views-cbd_counter views-cbd_rank     # partitions to GDS and hand-off views
-    make signoff-cbd_counter signoff-cbd_rank signoff-cbd_counter_eco
+    make signoff-cbd_counter signoff-cbd_rank # full sign-off of a level (SIGNOFF_ARGS="--record -j N")
+    make eco-cbd_counter signoff-cbd_counter_eco
     make handoff-cbd_top picture-cbd_top      # top on the routed partitions' views
-    make gatesim flat-sta targets             # scan shift, four-state reset, flat timing, targets
-    make signoff-cbd_top                      # full sign-off of one level (SIGNOFF_ARGS=--record)
-    make signoff-cbd_top_eco                  # top of the ECO revision, merged and signed off
-    make ir-top nested-pins                   # own checks on the top's sign-off results
-    make gatesim-eco                          # scan shift and reset of the ACL-drop counter
-    make handoff handoff-check                # hand-off views of every level and revision, the top's Liberty against the routed top
+    make signoff-cbd_top                      # full sign-off of the top
+    make eco-top signoff-cbd_top_eco          # top of the ECO revision, merged and signed off
+    make gatesim gatesim-eco                  # scan shift and four-state reset, both revisions
+    make flat-sta targets flat-sta-eco targets-eco
+    make ir-top nested-pins nested-pins-eco   # own checks on the tops' sign-off results
+    make handoff handoff-check-all            # hand-off views of every level and revision, the top's Liberty against the routed top
     make skew-cbd_rank                        # clock arrival by gated branch after the tree (SKEW_STAGE=6_final: routed)
 
 The threads of each level are fixed in the Makefile (6 for a partition, 12
@@ -189,7 +192,8 @@ writes the views of a partition into `build/<level>/`: `final.gds`, `final.odb`,
 `final.sdc`, `final.lef` and one Liberty model per corner
 (`final_SS.lib`, `final_TT.lib`, `final_FF.lib`), each written in a session
 of its own from an SDC without port drivers or loads. `make handoff` gathers
-the hand-off set of every level and revision in `build/handoff/<level>/`:
+the hand-off set of every level and revision in `build/handoff/<level>/`
+from what the build left (it builds nothing):
 GDS, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF under each corner's
 name (the platform's extraction has one set of RC rules for every corner) and
 the func and shift SDCs. The top's own LEF and Liberty are written there, one
@@ -208,8 +212,9 @@ input and passes only when it fails (`make gatesim-bad`, `make flat-bad`,
 | `scan-sim-<level>` | shifts a pattern through every scan chain of the level's final netlist, partitions included at the top |
 | `xprop-<level>` | four-state Icarus run of the final netlist from power-up: no control output unknown after reset |
 | `flat-sta` | flat timing of the whole hierarchy in `sta` from each level's netlist and SPEF, func and shift at SS and FF |
-| `gatesim-eco` | scan shift and four-state reset of the ACL-drop counter's final netlist |
-| `handoff-check` | the top's Liberty inside a shell in `sta` against the routed top, port by port within 5 ps |
+| `gatesim-eco` | scan shift and four-state reset of the ACL-drop counter's final netlist, alone and in the top with the base rank |
+| `flat-sta-eco`, `targets-eco` | `flat-sta` and `targets` with the ACL-drop counter's netlist, parasitics and database in the four placements |
+| `handoff-check` | the top's Liberty inside a shell in `sta` against the routed top, port by port within 5 ps (`handoff-check-all`: SS and FF, both revisions) |
 | `targets` | the targets that the sign-off command does not measure: placed instances, utilization, channels, SLVT share, latency and throughput |
 | `ir-top` | static IR drop of the top with each partition's current shared among the vias that feed it, where the sign-off command puts it at one node (a 'tool:' item) |
 | `nested-pins` | that every M4.W.3 marker of the top's DRC lies on a supply bar of a register file nested in a counter, whose pins the top's deck does not draw (a 'tool:' item) |
