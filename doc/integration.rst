@@ -28,14 +28,15 @@ top's Liberty agrees with the routed T14 within 1.56 ps at every port
 ``u_through.s1_valid``. The figures below are T13's where T14's are not
 named.
 
-The release run at commit 169ed09 (T15 and its ECO revision ET3, every level
-rebuilt from a clean checkout) keeps T14's outline, pins, grid, chains and
-output buffers. Its Liberty agrees with the routed top within 1.49 ps at SS
-and 1.44 ps at FF. It gives ``u_through.s1_valid`` a late leaf, and misses
-the port-skew window at SS by 1.6 ps at ``u_timer.busy_seen[4]``, which
-samples the rank's busy pin, a third open item whose fix (a late leaf for
-the ``busy_seen`` registers) is in the flow but not yet in a release run.
-The hand-off views of that run are therefore not a release.
+The first release run, at commit 169ed09 (T15 and its ECO revision ET3),
+missed the port-skew window at SS by 1.6 ps at ``u_timer.busy_seen[4]``,
+which samples the rank's busy pin. Release 1.0, at commit cd33911 (T16 and
+its ECO revision ET4, every level rebuilt from a clean checkout), keeps
+T14's outline, pins, grid, chains and output buffers and gives the
+``busy_seen`` registers a late leaf as well. Its port skew is 42.3 ps at SS
+against the 47.15 ps window, its Liberty agrees with the routed top within
+1.50 ps at SS and 1.44 ps at FF, and both tops are SIGNOFF OPEN on the two
+'tool:' items below only. The hand-off views are those of release 1.0.
 
 Outline and pins
 ----------------

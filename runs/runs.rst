@@ -548,6 +548,52 @@ the working tree ahead of the commit named, with the settings that
      - 3.50% VDD
      - 19,010 (0 added or moved)
 
+   * - R12
+     - cd33911 (release 1.0, clean checkout, ``make signoff``)
+     - ``cbd_counter``
+     - PASS
+     - +9.0 / +2,273
+     - +5.3
+     - 0, 0
+     - 0.73%
+     - 8,312
+   * - E7
+     - cd33911 (release 1.0, ECO on R12)
+     - ``cbd_counter_eco``
+     - PASS
+     - +9.7 / +2,274
+     - +5.3
+     - 0, 0
+     - 0.73%
+     - 34 added, 15 removed
+   * - K13
+     - cd33911 (release 1.0)
+     - ``cbd_rank``
+     - PASS
+     - +6.1 / +2,182
+     - +7.4
+     - 0, 0
+     - 0.31%
+     - 43,991
+   * - T16
+     - cd33911 (release 1.0, on R12's and K13's views)
+     - ``cbd_top``
+     - OPEN (IR and DRC 'tool:' only; port skew 42.3 ps against 47.15)
+     - +9.6 / +5,398
+     - +9.3
+     - 0, 353 M4.W.3 markers
+     - 3.50% VDD
+     - 19,045
+   * - ET4
+     - cd33911 (release 1.0, T16 with the ECO counters)
+     - ``cbd_top_eco``
+     - OPEN (IR and DRC 'tool:' only)
+     - +9.6 / +5,398
+     - +9.3
+     - 0, 353 M4.W.3 markers
+     - 3.50% VDD
+     - 19,045 (0 added or moved)
+
 Records
 -------
 
@@ -590,7 +636,8 @@ Records
   branches and output buffers, the top on the new partitions (T14) and its ECO
   revision (ET2); ``cbd_rank_routed.png`` is now run K11 and
   ``cbd_top_routed.png`` run T14.
-* ``release.rst``: the release run of ``make signoff`` at 169ed09 from a clean
-  checkout (R11, E6, K12, T15, ET3), which failed the top's port-skew window
-  by 1.6 ps, and the change that follows; ``cbd_top_routed.png`` is now run
-  T15.
+* ``release.rst``: release 1.0, the run of ``make signoff`` at cd33911 from a
+  clean checkout (R12, E7, K13, T16, ET4): the partitions pass, both tops are
+  open on their 'tool:' rows only, and ``targets`` misses the placed count;
+  and the first run at 169ed09 (R11, E6, K12, T15, ET3), which failed the
+  top's port-skew window by 1.6 ps; ``cbd_top_routed.png`` is now run T16.

@@ -52,38 +52,38 @@ cbd_top,bench_desc_latency_cycles,5
 cbd_top,bench_desc_per_cycle,1
 cbd_top,bench_list_depth,48
 cbd_top,bench_window_close_cycles,579
-cbd_top,cell_area_um2,3407.01
+cbd_top,cell_area_um2,3409.42
 cbd_top,core_area_um2,62027.5
 cbd_top,desc_latency_spread_cycles,0
 cbd_top,die_area_um2,63174
 cbd_top,excepted_endpoints,764
 cbd_top,exceptions,22
-cbd_top,hold_slack_ns,0.008766
+cbd_top,hold_slack_ns,0.0093
 cbd_top,max_delays_ns,27.15
 cbd_top,period_ns,0.943
-cbd_top,power_mw,108.631
-cbd_top,setup_slack_ns,0.010328
+cbd_top,power_mw,108.645
+cbd_top,setup_slack_ns,0.009604
 cbd_top,synth_cells,13432
 cbd_top,timed_endpoints,23788
 cbd_top,window_close_less_list_cycles,1044
-cbd_top,wire_length_um,214135
+cbd_top,wire_length_um,214063
 cbd_top_eco,bench_desc_latency_cycles,5
 cbd_top_eco,bench_desc_per_cycle,1
 cbd_top_eco,bench_list_depth,48
 cbd_top_eco,bench_window_close_cycles,579
-cbd_top_eco,cell_area_um2,3407.01
+cbd_top_eco,cell_area_um2,3409.42
 cbd_top_eco,core_area_um2,62027.5
 cbd_top_eco,desc_latency_spread_cycles,0
 cbd_top_eco,die_area_um2,63174
 cbd_top_eco,eco_instances,0
 cbd_top_eco,excepted_endpoints,764
 cbd_top_eco,exceptions,22
-cbd_top_eco,hold_slack_ns,0.008766
+cbd_top_eco,hold_slack_ns,0.0093
 cbd_top_eco,max_delays_ns,27.15
 cbd_top_eco,period_ns,0.943
-cbd_top_eco,power_mw,108.633
-cbd_top_eco,setup_slack_ns,0.010328
+cbd_top_eco,power_mw,108.647
+cbd_top_eco,setup_slack_ns,0.009604
 cbd_top_eco,synth_cells,13432
 cbd_top_eco,timed_endpoints,23788
 cbd_top_eco,window_close_less_list_cycles,1044
-cbd_top_eco,wire_length_um,214135
+cbd_top_eco,wire_length_um,214063

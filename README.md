@@ -10,25 +10,28 @@ level `cbd_top` holds four placements of the counter partition `cbd_counter`
 (eight 128x64 two-port register files each) and one rank partition
 `cbd_rank` (four 256x32 SRAMs).
 
-![cbd_top routed, run T15 (the release run at 169ed09): the four counters and the rank in blue under the M8/M9 supply mesh](runs/cbd_top_routed.png)
+![cbd_top routed, run T16 (release 1.0 at cd33911): the four counters and the rank in blue under the M8/M9 supply mesh](runs/cbd_top_routed.png)
 
-The design is **not signed off**, and **release 1.0 has not been made**.
-The release run, one `make signoff` at commit 169ed09 from a clean checkout
-with an empty `build/` (4 h 54 min, `runs/release.rst`), built every level
-and both revisions and ran every sign-off and own check. The counter (R11),
-its ACL-drop revision (E6) and the rank (K12) pass, and repeat R10, E5 and
-K11 figure for figure. The top (T15) and its ACL-drop revision (ET3) fail:
-`u_timer.busy_seen[4]` is clocked 48.8 ps ahead of the mean at SS against
-the 47.15 ps port-skew window, the one register of 332 outside. T14's
-register outside, `u_through.s1_valid`, is inside with the late leaf that
-this run was the first to build; the flow now gives the `busy_seen`
-registers one too, which needs another release run. The top passes setup
-(+10.3 ps) and hold (+8.8 ps), flat timing, scan shift, the four-state reset
-check and the check of its hand-off Liberty (every port within 1.5 ps). Its
-other open items are the static IR drop, which the command models with each
-partition's current at one node, and DRC markers on pins that the top's deck
-does not draw, both with 'tool:' rows. ET3 adds and moves nothing at the
-top. Every miss is listed in `signoff/pending` with its figure.
+**Release 1.0 is commit cd33911**: one `make signoff` from a clean checkout
+with an empty `build/` (5 h 34 min, `runs/release.rst`) built every level
+and both revisions and ran every sign-off and own check. The design is
+**signed off at the partitions and not at the top**:
+
+- the counter (R12), its ACL-drop revision (E7) and the rank (K13):
+  SIGNOFF PASS, figure for figure as R10/R11, E5/E6 and K11/K12;
+- the top (T16) and its ACL-drop revision (ET4): SIGNOFF OPEN, with only
+  their two 'tool:' rows open, the static IR drop, which the command models
+  with each partition's current at one node, and DRC markers on pins that
+  the top's deck does not draw; ET4 adds and moves nothing at the top;
+- of the project's own checks, `targets` fails on the placed count (96,284
+  standard cells against 99,000 to 121,000; nothing is padded), so
+  `make signoff` ends with exit status 2; every other own check passes.
+
+The top passes setup (+9.6 ps) and hold (+9.3 ps), the port-skew window
+(42.3 ps against 47.15 ps, with late leaves for the `busy_seen`, `s1_valid`,
+`s1_data` and `desc_out_data` registers), flat timing, scan shift, the
+four-state reset check and the check of its hand-off Liberty (every port
+within 1.5 ps). Every miss is listed in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -39,28 +42,28 @@ typical-only views is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +9.0 ps (ECO revision +9.7 ps); rank +6.1 ps; top +10.3 ps (ECO revision +10.3 ps) | R11, E6, K12, T15, ET3 (release run) |
-| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +5.3 ps (ECO revision +5.3 ps); rank +7.4 ps; top +8.8 ps (ECO revision +8.8 ps); flat timing of the whole hierarchy +5.3 ps at FF, both revisions | R11, E6, K12, T15, ET3 |
-| Scan shift | 100 MHz | setup above +2.1 ns at every partition and +5.4 ns at the top (T15: +5.42 ns); every chain shifts in the gate-level run, both revisions | R11, E6, K12, T15 |
+| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +9.0 ps (ECO revision +9.7 ps); rank +6.1 ps; top +9.6 ps (ECO revision +9.6 ps) | R12, E7, K13, T16, ET4 (release 1.0) |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +5.3 ps (ECO revision +5.3 ps); rank +7.4 ps; top +9.3 ps (ECO revision +9.3 ps); flat timing of the whole hierarchy +5.3 ps at FF, both revisions | R12, E7, K13, T16, ET4 |
+| Scan shift | 100 MHz | setup above +2.1 ns at every partition and +5.3 ns at the top (T16: +5.40 ns); every chain shifts in the gate-level run, both revisions | R12, E7, K13, T16 |
 | Ring clock | 125 MHz, 3.6 ns port budgets | timed in the top's func mode; its port registers within 17.6 ps of their mean | T13 |
-| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 20.2 ps; rank 27.4 ps; top 48.8 ps at SS at `u_timer.busy_seen[4]`, 1 of 332 registers outside (FAIL in the release run; pending; 32.1 ps at TT, 23.1 ps at FF) | R11, K12, T15 |
-| Slew | 320 ps data, 60 ps clock | within the limits at every level (rank 311.8 ps at FF after its ECO; top data 279.4 ps at SS, clock 48.3 ps at TT) | R11, K12, T15 |
+| Port skew (R8) | port registers within 5% of the period (47 ps) | counter 20.2 ps; rank 27.4 ps; top 42.3 ps at SS at `u_command.cmd_data[8]`, 0 of 332 registers outside (25.6 ps at TT, 20.5 ps at FF); T15's 48.8 ps at `u_timer.busy_seen[4]` closed by its late leaf | R12, K13, T16 |
+| Slew | 320 ps data, 60 ps clock | within the limits at every level (rank 311.8 ps at FF after its ECO; top data 288.3 ps at SS, clock 44.0 ps at TT) | R12, K13, T16 |
 | Throughput | one descriptor per cycle | 1.000 | bench workload, R4, K3, T4 |
 | Descriptor latency | at most 5 cycles, fixed | 5 for every descriptor | bench, R4, K3, T4 |
 | Window close | 1,100 + LIST_DEPTH cycles | 1,092 against 1,148 at LIST_DEPTH 48 (worst case) | bench worst_case, targets |
-| Placed instances | about 110,000 | 96,249 standard cells, taps and fill apart: the top 19,010, each counter 8,312, the rank 43,991 (ECO revision 96,325); the eighth pass's clock-tree work removed about 5,000 hold buffers, and nothing is padded (`targets` fails against 99,000 to 121,000, pending) | targets on R11, K12, T15 |
+| Placed instances | about 110,000 | 96,284 standard cells, taps and fill apart: the top 19,045, each counter 8,312, the rank 43,991 (ECO revision 96,360); the eighth pass's clock-tree work removed about 5,000 hold buffers, and nothing is padded (`targets` fails against 99,000 to 121,000, pending) | targets on R12, K13, T16 |
 | Starting utilization | 52% counter, 54% rank | 52.2%, 53.6%; routed, 80.8% and 65.1% with the macros | targets on R7, K9 |
-| Top outline | about 2:1, long in x | 355.05 x 177.93 um (counter 108.00 x 42.39 um, rank 112.86 x 113.13 um) | T15 |
+| Top outline | about 2:1, long in x | 355.05 x 177.93 um (counter 108.00 x 42.39 um, rank 112.86 x 113.13 um) | T16 |
 | Channels between partitions | plain, at most 12 um | 12 um within each row; north counters on the die edge | targets |
 | Layers | partitions M1 to M6, top M7, M8/M9 power | as routed; the sign-off routing check holds the top's signals to M7 | R4, K3, T4 |
-| SLVT share | at most 25% per level | 0.8% counter, 1.1% rank, 1.1% top, of cells | targets on R11, K12, T15 |
-| Static IR drop | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73%, rank 0.31%; top 3.50% VDD and 3.26% VSS in the command's model (pending, 'tool:'), 1.25% on VDD and 1.64% on VSS with each partition's current on its vias (`make ir-top`, T15); each rail in all, partition plus top: 0.73% + 1.64% = 2.37% at most, against 3% | R11, K12, T15 |
-| DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the partitions; LVS passes at the top; DRC at the top keeps 353 markers of M4.W.3 on the supply bars of register files inside the counters (pending, 'tool:'; `make nested-pins`: 353 of 353, T15 and ET3) | R11, K12, T15, ET3 |
+| SLVT share | at most 25% per level | 0.8% counter, 1.1% rank, 1.1% top, of cells | targets on R12, K13, T16 |
+| Static IR drop | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73%, rank 0.31%; top 3.50% VDD and 3.26% VSS in the command's model (pending, 'tool:'), 1.25% on VDD and 1.64% on VSS with each partition's current on its vias (`make ir-top`, T16); each rail in all, partition plus top: 0.73% + 1.64% = 2.37% at most, against 3% | R12, K13, T16 |
+| DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the partitions; LVS passes at the top; DRC at the top keeps 353 markers of M4.W.3 on the supply bars of register files inside the counters (pending, 'tool:'; `make nested-pins`: 353 of 353, T16 and ET4) | R12, K13, T16, ET4 |
 | Coverage | 90% of lines and branches | 100% and 100% in the counter and the rank; top 99.6% and 99.4% | R7, K9, T13 |
 | Mutants | 26 of 30 and 14 of 20 | counter 30/30 and 20/20 with the counter's own bench (29/30 and 19/20 by the design's own bench alone, which a release counts), rank 30/30 and 20/20, top 29/30 and 18/20 | R7, K9, T13 |
-| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins, the top's Liberty | in the release run (R11, E6, K12, T15, ET3): scan shift and reset pass at every level and for the ACL-drop counter, alone and in the top; flat timing passes in func (setup +6.7 ps at SS, hold +5.3 ps at FF, across the boundaries +82.2 ps and +21.2 ps) and in shift (setup +5,431.0 ps at SS, hold +6.4 ps at FF), and for the ECO revision (+6.7, +5.3, +5,431.0 and +6.5 ps); `targets` misses only the placed count; `ir-top` passes (1.25% VDD, 1.64% VSS); `nested-pins` passes (353 of 353, both revisions); the top's Liberty agrees with the routed top at all 559 port figures within 1.49 ps at SS and 1.44 ps at FF (ECO revision 1.50 and 1.43 ps); each check fails on its bad inputs | `make signoff` at 169ed09 (`runs/release.rst`) |
-| Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | counter: 34 added, 15 removed, 0 moved, `frozen` and `equiv` pass, signed off; every chain shifts with the new flops (`make gatesim-eco`); top: 0 added or moved, `frozen` passes | E6, ET3 |
-| Sign-off | SIGNOFF PASS at every level | counter PASS; counter ECO revision PASS; rank PASS; top FAIL (port skew by 1.6 ps; IR and DRC with 'tool:' rows open); the top's ECO revision FAIL (the same) | R11, E6, K12, T15, ET3 (release run at 169ed09) |
+| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins, the top's Liberty | in release 1.0 (R12, E7, K13, T16, ET4): scan shift and reset pass at every level and for the ACL-drop counter, alone and in the top; flat timing passes in func (setup +6.7 ps at SS, hold +5.3 ps at FF, across the boundaries +115.0 ps and +23.9 ps) and in shift (setup +5,411.1 ps at SS, hold +5.9 ps at FF), and for the ECO revision (+6.7, +5.3, +5,411.1 and +5.9 ps); `targets` misses only the placed count; `ir-top` passes (1.25% VDD, 1.64% VSS); `nested-pins` passes (353 of 353, both revisions); the top's Liberty agrees with the routed top at all 559 port figures within 1.50 ps at SS and 1.44 ps at FF in both revisions; each check fails on its bad inputs | `make signoff` at cd33911 (`runs/release.rst`) |
+| Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | counter: 34 added, 15 removed, 0 moved, `frozen` and `equiv` pass, signed off; every chain shifts with the new flops (`make gatesim-eco`); top: 0 added or moved, `frozen` passes | E7, ET4 |
+| Sign-off | SIGNOFF PASS at every level | counter PASS; counter ECO revision PASS; rank PASS; top OPEN (IR and DRC, 'tool:' rows only); the top's ECO revision OPEN (the same) | R12, E7, K13, T16, ET4 (release 1.0 at cd33911) |
 
 ## What is closed and what is open
 
@@ -68,30 +71,28 @@ Closed: the specification, interface and review documents; the RTL of all
 three levels at full size; the reference model, the top's testbench (twelve sign-off runs and two more cases) and a counter's own testbench;
 constraints for the func and shift modes; the flow from RTL to GDS for every
 level with scan, clock trees, routing, fill and hand-off views, driven by
-make, and rebuilt from an empty `build/` by one `make signoff` (the
-release run, 4 h 54 min at 169ed09); the full sign-off run of every level; the top's M8/M9 supply mesh with bump feed points
+make, and rebuilt from an empty `build/` by one `make signoff` (release
+1.0, 5 h 34 min at cd33911); the full sign-off run of every level; the top's M8/M9 supply mesh with bump feed points
 generated from the grid; the project's own gate-level, flat timing, target,
 top IR and nested-pin checks, each seen to fail on a bad input.
 
 Open, each with its figure in `signoff/pending` or in the run records:
 
-- Release 1.0: the release run at 169ed09 (`runs/release.rst`) failed the
-  top's port-skew window at SS by 1.6 ps: `u_timer.busy_seen[4]`, which
-  samples the rank's busy pin, is 48.8 ps ahead of the mean against
-  47.15 ps, in both revisions. The flow now gives the five `busy_seen`
-  registers a late leaf (`CBD_LATE_REGISTERS`). The release needs one more
-  whole `make signoff` from a clean checkout; until then no release exists.
-- The placed count is 96,249 standard cells against the requirements' about
+- The top and its ECO revision are not signed off: SIGNOFF OPEN on the two
+  'tool:' rows below. Release 1.0 (`runs/release.rst`) is the second
+  release run; the first, at 169ed09, failed the top's port-skew window by
+  1.6 ps at `u_timer.busy_seen[4]`, which the late leaf closed.
+- The placed count is 96,284 standard cells against the requirements' about
   110,000 (`targets` fails against 99,000 to 121,000): the clock-tree work
   removed about 5,000 hold buffers from the partitions, and nothing is
   padded.
 - The top's static IR drop, which the sign-off command (version 1.6d, runs
-  T6 to T15) still reads at 3.5% with each partition's current at one node;
+  T6 to T16) still reads at 3.5% with each partition's current at one node;
   the project's own check reads 1.25% on VDD and 1.64% on VSS with the
-  current on the partitions' feed vias (T15). DRC's 353 M4.W.3 markers lie
+  current on the partitions' feed vias (T16). DRC's 353 M4.W.3 markers lie
   on pins of the register files nested in the counters, which the top's deck
   does not draw. Both items have 'tool:' rows and an own check, at the top
-  and at its ECO revision, and were read again in the release run with the
+  and at its ECO revision, and were read again in release 1.0 with the
   same result.
 - The top's hold buffers (about 3,200 in T14 and T15) are mostly the input
   hold that the port-skew window puts on the descriptor inputs (128
