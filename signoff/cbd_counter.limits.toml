@@ -3,6 +3,11 @@ kind = "block"
 kit = "asap7"
 cells = 40000
 
+# Static IR drop and power at the slow corner (0.63 V, 100 C), where the
+# requirements set every target
+[power]
+corner = "SS"
+
 [limits]
 ir_drop_pct = 1.0
 
