@@ -117,14 +117,16 @@ synchronously.
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each is
 synchronized inside its own domain. Either may be asserted alone, and each
 must be held low for at least four cycles of its own clock. At power-up both
-are asserted with both clocks running. After a core reset, descriptors pass
-through from the first cycle with the usual latency but are not tagged until
-the macro clear has finished. The first window starts 400 ``core_clk`` cycles
-after the core reset ends, or later if the ring is busy or in reset, so
-``ring_rst_n`` should be released no later than ``rst_n`` and the ring left
-idle to get the first window at that edge. The configuration survives a core
-reset. A ring reset alone returns the configuration to its defaults, which the
-core takes at the next window end.
+are asserted with both clocks running. After a core reset, descriptors
+sampled from edge 2 of the release (edge 0 being the first rising edge at
+which ``rst_n`` is sampled high again) pass through with the usual latency,
+but are not tagged until the macro clear has finished. The first window
+starts with the descriptor sampled at edge 400. If the ring is in reset, the
+start waits until it has left reset and a transfer has completed, at most 12
+``ring_clk`` cycles later, so ``ring_rst_n`` should be released no later than
+``rst_n`` to get the first window at edge 400. The configuration survives a
+core reset. A ring reset alone returns the configuration to its defaults,
+which the core takes at the next window end.
 
 The block balances its clock trees, partitions included, so the chip
 delivers each clock at its pin only. The port budgets below count from the
@@ -255,15 +257,18 @@ Commands are 64-bit valid/ready transfers on the east edge. ``cmd_valid`` and
 each command in the edge at which it is accepted. The policer must therefore
 apply the commands in the order of acceptance.
 
-A policer that holds ``cmd_ready`` low loses nothing. The block stalls its
+A policer that holds ``cmd_ready`` low loses no command. The block stalls its
 next sweeps, defers the following window ends and sets ``STATUS[0]``, and
-sends the waiting list when ``cmd_ready`` returns.
+sends the waiting list when ``cmd_ready`` returns. A stall that holds a list
+for more than about two windows defers the end of a later window, which is
+then counted for its whole, longer length, so steady prefixes can be
+installed for it (Poitiers-CBD interface, "Ranking").
 
-A core reset withdraws a command pending at the pin. ``cmd_valid`` falls as
-soon as the synchronized reset arrives, a few cycles after ``rst_n`` falls. A
-command accepted in those cycles is overwritten, because after the macro
-clear the block sends ``LIST_DEPTH`` clear commands, slots 0 upwards, before
-any other command.
+A core reset withdraws a command pending at the pin. ``cmd_valid`` is low
+from edge 4, where edge 1 is the first rising edge of ``core_clk`` at which
+``rst_n`` is sampled low. A command accepted at edges 1 to 3 is overwritten,
+because after the macro clear the block sends ``LIST_DEPTH`` clear commands,
+slots 0 upwards, before any other command.
 
 Power
 -----

@@ -8,6 +8,9 @@ alone. The clocks are ``core_clk`` (943 ps) and ``ring_clk`` (8 ns), which are
 asynchronous to each other. Every register samples on the rising edge.
 
 In the tables, a cycle is a ``core_clk`` cycle unless the ring is named.
+The edges of a core reset are rising edges of ``core_clk``: edge 1 is the
+first at which ``rst_n`` is sampled low, and edge 0 of the release is the
+first at which it is sampled high again.
 ``LIST_DEPTH`` is 48 (the define ``CBD_LIST_DEPTH`` in ``rtl/cbd_defines.vh``).
 
 Top level ports
@@ -173,11 +176,11 @@ command accepted at the east edge in that cycle or later does not change the
 descriptor's tag, and one accepted in an earlier cycle does. The longest
 matching prefix wins, and of two equal lengths the lower slot wins.
 
-While the core is in reset (``rst_n`` low, plus the two synchronizer cycles)
-input descriptors are dropped and ``desc_out_valid`` is low. Descriptors that
-were in stages S1 to S4 when the reset was asserted are dropped. From the
-first cycle after the reset ends, descriptors flow with the same latency. They
-are neither counted nor tagged until the macro clear has finished.
+The reset takes effect at edge 3: the descriptors then in S1 to S4 and those
+sampled until the release are dropped, and ``desc_out_valid`` is low from
+edge 4. Descriptors sampled from edge 2 after the release flow with the same
+latency. They are neither counted nor tagged until the macro clear has
+finished.
 
 Policer commands
 ----------------
@@ -211,9 +214,9 @@ first and slot ``LIST_DEPTH`` - 1 last. Slot *i* carries the candidate of rank
 were kept. After the macro clear that follows a core reset, the block sends
 ``LIST_DEPTH`` clear commands, slots 0 to ``LIST_DEPTH`` - 1, before any other
 command. A core reset withdraws a command that is pending at the pin: ``cmd_valid``
-is low from the third rising edge after ``rst_n`` falls, and stays low until
-the clear commands start. A command accepted at the first two of those edges
-is taken and written to the table, which the reset then clears.
+is low from edge 4 and stays low until the clear commands start. A command
+accepted at edges 1 to 3 is taken and written to the table, which the reset
+then clears.
 
 Register ring
 -------------
@@ -238,7 +241,9 @@ a frame shorter than seven bytes is discarded by the node that would take it.
    * - 2 to 5
      - Write data, least significant byte first (ignored for a read)
      - For a read, the register value before any clear that the read
-       causes; for a write, the value stored. Least significant byte first.
+       causes; for a write, the value stored. A write to a read-only
+       register stores nothing and returns the register's value. An unknown
+       address returns 0. Least significant byte first.
    * - 6
      - 0
      - Status: [0] a core status register (0x10 or 0x11) was accessed while
@@ -256,8 +261,16 @@ the first byte of a taken request and the last byte of its response, the byte
 is dropped and the sticky bit ``RING_STATUS[0]`` is set.
 
 A ring reset alone drops a frame in flight and returns the ring-domain
-registers to their reset values. A status register of the core domain that is
-read while the core is in reset returns 0 with status bit 0 set.
+registers to their reset values. A core status register is sampled, and
+``STATUS[0]`` cleared, once between the last byte of the request and the
+first byte of the response. A core status register that is read while the
+core is in reset returns 0 with status bit 0 set.
+
+``RING_STATUS[1]`` and status bit 0 follow the core reset through a
+``ring_clk`` synchronizer. They are set within 3 ``core_clk`` and 3
+``ring_clk`` cycles after ``rst_n`` is sampled low (the core raises its flag
+at edge 4), and clear within 19 ``core_clk`` and 3 ``ring_clk`` cycles after
+it is sampled high (the core lowers its flag at edge 19 of the release).
 
 Registers
 ---------
@@ -280,15 +293,16 @@ Registers
      - ``WINDOW_LENGTH``
      - RW
      - 0x00100000
-     - [23:0] window length in core cycles. A write below 4,096 stores 4,096.
+     - [23:0] window length in core cycles. A [23:0] value below 4,096
+       stores 4,096.
        Bits [31:24] read 0.
    * - 0x02
      - ``PREFIX_LENGTH``
      - RW
      - 0x10141618
      - Byte *k* [5:0] is the prefix length of placement *k* (defaults /24,
-       /22, /20, /16). A value above 32 stores 32. Bits [7:6] of each byte
-       read 0.
+       /22, /20, /16). A [5:0] value above 32 stores 32. Bits [7:6] of
+       each byte read 0.
    * - 0x03
      - ``HASH_SEED``
      - RW
@@ -313,7 +327,8 @@ Registers
      - ``STATUS``
      - RO, core
      - 0x00000000
-     - [0] window end deferred (sticky, cleared by this read), [1] macro
+     - [0] a window end is or was deferred since the last read (sticky,
+       cleared by this read, set again while a deferral lasts), [1] macro
        clear in progress
    * - 0x11
      - ``WINDOW_COUNT``
@@ -340,8 +355,8 @@ and survive a core reset. The core holds three copies of them:
      - By a configuration transfer from the ring domain
      - The next load of the working copy
    * - Working
-     - From the pending copy at ``win_end``, and once after a core reset
-       when the macro clear has finished
+     - From the pending copy at ``win_end``, and once after a core reset,
+       in the cycle before the first window starts
      - Window timer, prefix lengths and hash seeds of the counters
    * - Ranking
      - From the working copy at ``win_end``, before the working copy is loaded
@@ -350,12 +365,14 @@ and survive a core reset. The core holds three copies of them:
 A window is therefore counted, swept and ranked with the configuration that
 was in the working copy while it was counted. A ring write takes effect at the
 first window end that follows the end of its configuration transfer. A
-transfer starts when the ring domain holds a change that the core has not
-taken (after every register write and after a ring reset) and after every
-core reset. It takes at most 12 ``ring_clk`` cycles. The first window after a
-core reset starts only when the macro clear has finished and a transfer has
-completed, so a core reset alone restores the programmed configuration and a
-ring reset alone brings the defaults in at the next window end.
+transfer that ends before the first window after a core reset starts sets
+that window. A transfer starts when the ring domain holds a change that the
+core has not taken (after every register write and after a ring reset) and
+after every core reset. It takes at most 12 ``ring_clk`` cycles. The first
+window after a core reset starts only when the macro clear has finished and a
+transfer has completed, so a core reset alone restores the programmed
+configuration and a ring reset alone brings the defaults in at the next
+window end.
 
 Window timer
 ------------
@@ -373,18 +390,26 @@ Window timing at the pins
 -------------------------
 
 The block is deterministic in core cycles, so a testbench can place every
-descriptor in its window. Let edge 0 be the first rising edge of ``core_clk``
-at which ``rst_n`` is sampled high after a core reset. The first window starts
-with the descriptor sampled at ``desc_in_*`` at edge 400. That margin covers
-the 256-cycle baseline clear and one configuration transfer with the ring idle;
-if the transfer has not completed by then (the ring busy or in reset), the
-start waits for it. Window *k* (*k* = 1, 2, ...) then holds the descriptors
-sampled at edges 400 + (*k* - 1) *L* to 400 + *k* *L* - 1, where *L* is the
+descriptor in its window. With edge 0 that of the release of a core reset,
+the first window starts with the descriptor sampled at ``desc_in_*`` at edge
+400. That margin covers the 256-cycle baseline clear and one configuration
+transfer. If the ring is in reset, the start waits until it has left reset
+and a transfer has completed, at most 12 ``ring_clk`` cycles later. Window
+*k* (*k* = 1, 2, ...) then holds the descriptors sampled at edges 400 + (*k* - 1) *L* to 400 + *k* *L* - 1, where *L* is the
 window length of the working copy, and descriptors sampled before edge 400 are
 not counted. The window end of window *k* is edge 400 + *k* *L*: the
 figure ``window_close_cycles`` counts from that edge to the edge at which the
 last command of the window is accepted at the pins. A deferred window end
 moves every later boundary by the number of cycles it was deferred.
+
+A deferred window end comes when the held sweeps have ended. They resume once
+the held list has moved into the top's command registers, that is, when its
+command for slot ``LIST_DEPTH`` - 3 is accepted at the pins (the last two then
+wait in the output and skid registers). Counted from the edge of that
+acceptance, the deferred window end is edge 516 when no candidate waits at
+the arbiter, since each sweep then sends its 512 beats one a cycle, and at
+most edge 1,020, when all 1,024 buckets are candidates and enter the list one
+a cycle.
 
 Counter partition ports
 -----------------------
@@ -647,6 +672,11 @@ When all four sweeps have ended and every candidate has been placed, the list
 is sent as ``LIST_DEPTH`` commands and then cleared. From the first command
 until the list is cleared, all four ``sweep*_ready`` are low. The next sweeps
 wait, so their counters stay busy and the window timer defers the window end.
+A list held for more than about two windows therefore defers the end of a
+later window, which is counted for its whole, longer length and ranked
+against the same baselines. A deferral of *D* cycles adds each bucket's bytes
+of those *D* cycles to its excess, so steady prefixes can be installed for
+the deferred window.
 With ``cmd_ready`` high, the last command of a window is accepted within
 1,100 + ``LIST_DEPTH`` cycles of ``win_end``, even when all 1,024 buckets are
 candidates.

@@ -490,15 +490,18 @@ transfer while the logic behind it is in reset.
 
 A core reset alone does the following:
 
-* Input descriptors are dropped, and so are those in S1 to S4 when the reset
-  is asserted. ``desc_out_valid`` is low during the reset.
+* The reset takes effect at edge 3, where edge 1 is the first rising edge of
+  ``core_clk`` at which ``rst_n`` is sampled low: the descriptors then in S1
+  to S4 and those sampled until the release are dropped, and
+  ``desc_out_valid`` is low from edge 4.
 * A command pending at ``cmd_valid`` is withdrawn, and the match table, the
   sorted list and all core-domain registers are cleared.
 * When the reset ends, the counters write zero to all words of their eight
   macros (128 cycles) and the rank partition clears its baselines (256
-  cycles). Descriptors pass through with the fixed latency from the first
-  cycle after the reset, but they are neither counted nor tagged until the
-  clear has finished.
+  cycles). Descriptors sampled from edge 2 of the release on (edge 0 being
+  the first at which ``rst_n`` is sampled high again) pass through with the
+  fixed latency, but they are neither counted nor tagged until the clear has
+  finished.
 * After the clear the rank partition sends ``LIST_DEPTH`` clear commands,
   slots 0 upwards. The policer then drops what the table no longer holds.
 * The core starts a configuration transfer, and the first window starts only
@@ -519,8 +522,9 @@ the descriptor sampled at edge 400, as the interface document states under
 "Window timing at the pins". The synchronizer and distribution take about 4
 cycles and the baseline clear 256, which ends the clear near edge 260. A
 transfer takes at most 12 ``ring_clk`` cycles, which is 102 core cycles, and
-runs in parallel with the clear. This leaves about 140 cycles in hand with the
-ring idle. If the ring is busy or in reset, the start waits for the transfer.
+runs in parallel with the clear. This leaves about 140 cycles in hand. If the
+ring is in reset, the start waits until it has left reset and a transfer has
+completed, at most 12 ``ring_clk`` cycles later.
 
 Top level
 ---------
