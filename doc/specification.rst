@@ -131,8 +131,12 @@ cells like the spine.
 
 The channels between the partitions of a row (x 109.10 to 121.10 and 229.10
 to 241.10) are 12 um wide and plain, holding only top-level wiring and
-repeaters. No channel between partitions may be wider than 12 um. The
-content column gives where the top's registers lie in T13.
+repeaters. No channel between partitions may be wider than 12 um. Between the
+rows the floorplan misses this limit: the south and north counters stand
+90.99 um apart (y 43.47 to 134.46 um), in a band that holds the spine and the
+first through-path stages and is mostly filler. The cause is given under
+"Top outline". The content column gives where the top's registers lie in
+T13.
 
 Partition abstracts
 ~~~~~~~~~~~~~~~~~~~
@@ -179,38 +183,39 @@ the tracks between these straps.
 
 The static IR-drop limit of 3% per rail is shared out between the levels,
 since a cell in a partition sees the top's drop at the partition pins plus
-the partition's own. We take the drop at the typical supply of 0.70 V, where
-the static IR check runs. The via stacks from M8 through M7 to a partition's
-M6 pins count in the top's share.
+the partition's own. The drop is judged at the slow corner's supply of
+0.63 V, where the requirements set every target, with the cells' power at
+that corner. The via stacks from M8 through M7 to a partition's M6 pins count
+in the top's share.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share
-     - Drop at 0.70 V
+     - Drop at 0.63 V
      - Macro power
      - Macro current
    * - Each counter placement
      - 1%
-     - 7 mV
+     - 6.3 mV
      - 8 x 2.5 mW = 20 mW
-     - 28.6 mA
+     - 31.7 mA
    * - Rank partition
      - 1%
-     - 7 mV
+     - 6.3 mV
      - 4 x 1.5 mW = 6 mW
-     - 8.6 mA
+     - 9.5 mA
    * - Top, from the bumps to the partition pins
      - 2%
-     - 14 mV
+     - 12.6 mV
      - 86 mW for all 36 macros
-     - 123 mA
+     - 136.5 mA
 
 For the macros alone this means that a counter's own grid must stay under
-7 mV / 28.6 mA = 0.24 ohm, and the top's path from the bumps to the partition
-pins under 14 mV / 123 mA = 0.11 ohm, both before the logic's current is
-added.
+6.3 mV / 31.7 mA = 0.20 ohm, the rank's under 6.3 mV / 9.5 mA = 0.66 ohm,
+and the top's path from the bumps to the partition pins under
+12.6 mV / 136.5 mA = 0.092 ohm, all before the logic's current is added.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
@@ -324,6 +329,19 @@ area west of the rank partition between the south and north counters (y 43.47
 to 134.46 um). The spine proper is the 20.25 um below the rank partition's
 south edge, and the band above it carries little but the through path's first
 stages and wiring. Most of this area is filler.
+
+With these outlines the 2:1 shape and the 12 um channels exclude each other
+in every arrangement that we weighed. The rank partition alone sets a height
+of at least 115.29 um with the margins, so a 2:1 outline is at least
+230.6 um wide and 115.3 um tall. The counters in two rows of two beside the rank partition fill
+that height and take 355.05 um in x, about 3:1; brought to 2:1 (177.5 um),
+this leaves a band of 62 um above or below them. Four counters stacked in one
+column (205.6 um) leave 92 um above or below the rank partition, and the
+outline is then 1.1:1. The plan had counters 74 um tall and a rank partition
+of 86 by 74 um, so that two rows and a 20 um spine made 326 by 168 um; the
+counters came out at 42.39 um and the rank partition, square around its four
+macros, at 113.13 um. Partitions cannot be turned by 90 degrees, since their
+pins and straps follow the layers' directions.
 
 In run T13 the top's 18,757 standard cells take 3,384 um\ :sup:`2`. The core
 is 352.89 x 175.77 um (62,027 um\ :sup:`2`), and the partition outlines

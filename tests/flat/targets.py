@@ -245,7 +245,9 @@ def main():
     def channels():
         top = levels["cbd_top"]
         for kind, where, width in gaps(top["instances"], top["die"]):
-            figure = {"channel": "channel_um", "edge": "edge_um"}.get(kind)
+            # A gap from a partition to one in the other row, across the
+            # spine, is a channel between partitions like any other.
+            figure = {"channel": "channel_um", "spine": "channel_um", "edge": "edge_um"}.get(kind)
             row(figure, f"{kind.replace(' ', '_')} {where}", width, "um")
 
     if "cbd_top" in levels:

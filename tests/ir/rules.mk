@@ -12,7 +12,8 @@ IR_RANK_REPORT ?= build/signoff/cbd_rank/report.json
 # Power of each partition in mW, empty for its run's logic plus the memory budget
 IR_COUNTER_MW ?=
 IR_RANK_MW ?=
-IR_SUPPLY_V ?= 0.7
+# The SS corner's supply, where the limits judge power and static IR drop
+IR_SUPPLY_V ?= 0.63
 IR_LIMIT_PCT ?= $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/cbd_top.limits.toml)
 IR_THREADS ?= 2
 IR_OUT ?= $(CURDIR)/build/ir
