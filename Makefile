@@ -227,7 +227,7 @@ signoff-netlist-checks:
 
 # IR drop, nested pins and the hand-off views with their Liberty check
 signoff-result-checks:
-	$(MAKE) --no-print-directory -j1 -k ir-top ir-bad nested-pins nested-pins-eco nested-pins-bad handoff
+	$(MAKE) --no-print-directory -j1 -k ir-top ir-top-eco ir-bad nested-pins nested-pins-eco nested-pins-bad handoff
 	$(MAKE) --no-print-directory -j1 -k handoff-check-all handoff-check-bad
 
 # Floorplan and scan targets, then the placement gate, on what is built

@@ -1,6 +1,6 @@
 # Static IR drop of the top with each partition's current spread over its vias
 
-.PHONY: ir-top ir-bad
+.PHONY: ir-top ir-top-eco ir-bad
 
 IR_ODB ?= build/cbd_top/final.odb
 IR_SOURCES ?= signoff/cbd_top.bumps.toml
@@ -35,6 +35,13 @@ ir-top:
 	$(call ir_session,$(IR_SOURCES),$(IR_CELL_POWER),$(IR_OUT)) || status=1; \
 	$(call ir_summary,$(IR_OUT)); \
 	exit $$status
+
+# The ACL-drop revision: its top database and cell power, with the ECO
+# counter's own power
+ir-top-eco:
+	$(MAKE) --no-print-directory ir-top IR_ODB=build/cbd_top_eco/final.odb \
+	  IR_CELL_POWER=build/signoff/cbd_top_eco/power/instances.tsv \
+	  IR_COUNTER_REPORT=build/signoff/cbd_counter_eco/report.json IR_OUT=$(IR_OUT)/eco
 
 # Bad inputs
 # Each must make the check fail for its own reason: every net fed at its first
