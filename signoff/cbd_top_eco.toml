@@ -31,11 +31,11 @@ sdc = ["constraints/cbd_top.shift.sdc"]
 # The static drop is judged at the specification's macro power, 2.5 mW for each
 # register file and 1.5 mW for each SRAM, in place of the fake macros' Liberty
 # power (8.3 mW a register file). Each partition adds its own logic as its run
-# gives it: counter run R3 2.8 mW beside its register files, rank run K2
-# 3.7 mW beside its SRAMs.
+# gives it at SS, the corner of the power check: counter run R13 2.41 mW beside
+# its register files, rank run K14 3.71 mW beside its SRAMs.
 [power]
-macro_mw.cbd_counter = 22.8
-macro_mw.cbd_rank = 9.7
+macro_mw.cbd_counter = 22.41
+macro_mw.cbd_rank = 9.71
 
 # Hardened partitions
 [[macro]]
