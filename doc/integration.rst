@@ -37,6 +37,8 @@ T14's outline, pins, grid, chains and output buffers and gives the
 against the 47.15 ps window, its Liberty agrees with the routed top within
 1.50 ps at SS and 1.44 ps at FF, and both tops are SIGNOFF OPEN on the two
 'tool:' items below only. The hand-off views are those of release 1.0.
+The power and static IR figures are those of T17, the same layout built
+again at commit 76015d6 and judged at the slow corner (0.63 V).
 
 Outline and pins
 ----------------
@@ -341,32 +343,33 @@ partition. The partitions' grids take the supply on from their pins.
 
 The block's 3% IR-drop limit runs from the sites down to the cells, and the
 chip's grid must deliver the full supply at the sites. The specification
-shares the limit between the levels under "Layers and power". With the specification's macro power (2.5 mW a register file,
-1.5 mW an SRAM) the static IR check of the top (``make ir-top`` on T13) takes
-22.82 mW for each counter (2.82 mW of logic from R7), 9.66 mW for the rank
-partition (3.66 mW of logic from K9) and 7.69 mW for the top's own cells. That
-is 108.6 mW in all, about 155 mA a net at 0.70 V, or 11 mA a site. These
-currents are estimates, because the macro figures are budgets. The fake
-macros' Liberty power is higher (8.3 mW a register file), and at that figure
-the partitions draw about 300 mW, 440 mA a net.
+shares the limit between the levels under "Layers and power", at the slow
+corner's 0.63 V. With the specification's macro power (2.5 mW a register
+file, 1.5 mW an SRAM) the static IR check of the top (``make ir-top`` on T17)
+takes 22.41 mW for each counter (2.41 mW of logic at SS from R13), 9.71 mW for
+the rank partition (3.71 mW of logic at SS from K14) and 6.62 mW for the top's
+own cells at SS. That is 105.97 mW in all, about 168 mA a net at 0.63 V, or
+12 mA a site. These currents are estimates, because the macro figures are
+budgets. The fake macros' Liberty power is higher (8.3 mW a register file),
+and at that figure the partitions draw about 300 mW at SS, 470 mA a net.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the path
+   * - Part of the path, at 0.63 V
      - Static IR drop
      - Run
-   * - Sites to the counter pins, VDD and VSS
-     - 1.25% and 1.64% (worst on VSS at ``u_counter2``)
-     - T13, ``make ir-top``
+   * - Sites to the partition pins, VDD and VSS
+     - 1.507% and 1.988% (worst on VSS at ``u_counter2``), against 2%
+     - T17, ``make ir-top``
    * - Inside a counter partition
-     - 0.73%
-     - R7
+     - 0.73%, against 1%
+     - R13
    * - Inside the rank partition
-     - 0.38%
-     - K9
+     - 0.36%, against 1%
+     - K14
 
-Added up, a cell in a counter sees at most about 2.4% of drop from the sites.
+Added up, a cell in a counter sees at most about 2.72% of drop from the sites.
 The top's figures place the partitions' current at the vias where the top
 feeds them and take the partitions as abstracts, so they are estimates.
 
@@ -475,12 +478,11 @@ chip-level run that treats the partitions the same way will report them
 again.
 
 The sign-off command reads the top's static IR drop with the whole current of
-each partition at one node in its centre. On T13 it reads 3.50% on VDD
-(24.5 mV at ``u_counter3``) and 3.26% on VSS (22.8 mV at ``u_counter0``),
-against the top's 2%. The top only feeds a partition at its M6 pins, so we
-check the same grid and power with the current of each partition on those
-vias (``make ir-top``), which gives 1.25% on VDD and 1.64% on VSS, as in the
-table under "Power".
+each partition at one node in its centre. On T17, at 0.63 V, it reads
+4.25% on VDD and 3.95% on VSS, against the top's 2%. The top only
+feeds a partition at its M6 pins, so we check the same grid and power with
+the current of each partition on those vias (``make ir-top``), which gives
+1.507% on VDD and 1.988% on VSS, as in the table under "Power".
 
 The top's DRC reports 385 M4.W.3 markers on T13. All of them lie on the M4
 supply bars of the 32 ``fakeregfile_128x64`` copies inside the four counters

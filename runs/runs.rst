@@ -593,6 +593,51 @@ the working tree ahead of the commit named, with the settings that
      - 0, 353 M4.W.3 markers
      - 3.50% VDD
      - 19,045 (0 added or moved)
+   * - R13
+     - 76015d6 (every level built again; power and IR at SS, 0.63 V)
+     - ``cbd_counter``
+     - PASS (repeats R12; power 69.15 mW at SS)
+     - +9.0 / +2,273
+     - +5.3
+     - 0, 0
+     - 0.73% at SS
+     - 8,312
+   * - E8
+     - 76015d6 (ECO on R13)
+     - ``cbd_counter_eco``
+     - PASS (repeats E7)
+     - +9.7 / +2,274
+     - +5.3
+     - 0, 0
+     - 0.73% at SS
+     - 34 added, 15 removed
+   * - K14
+     - 76015d6
+     - ``cbd_rank``
+     - PASS (repeats K13; power 21.64 mW at SS)
+     - +6.1 / +2,182
+     - +7.4
+     - 0, 0
+     - 0.36% at SS
+     - 43,991
+   * - T17
+     - 76015d6 (on R13's and K14's views)
+     - ``cbd_top``
+     - OPEN, 27 passed (IR and DRC 'tool:' only; port skew 42.3 ps against 47.15)
+     - +9.6 / +5,398
+     - +9.3
+     - 0, 353 M4.W.3 markers
+     - 4.25% VDD at SS
+     - 19,045
+   * - ET5
+     - 76015d6 (T17 with the ECO counters)
+     - ``cbd_top_eco``
+     - OPEN, 28 passed (IR and DRC 'tool:' only)
+     - +9.6 / +5,398
+     - +9.3
+     - 0, 353 M4.W.3 markers
+     - 4.25% VDD at SS
+     - 19,045 (0 added or moved)
 
 Records
 -------
@@ -641,3 +686,8 @@ Records
   open on their 'tool:' rows only, and ``targets`` misses the placed count;
   and the first run at 169ed09 (R11, E6, K12, T15, ET3), which failed the
   top's port-skew window by 1.6 ps; ``cbd_top_routed.png`` is now run T16.
+* ``power-at-ss.rst``: every level built again (R13, E8, K14, T17, ET5) and
+  judged at the slow corner's 0.63 V for power and static IR drop, trial
+  grids for the top's VSS drop on a floorplan, and the channel between the
+  counter rows that ``targets`` now holds to 12 um; ``cbd_top_routed.png``
+  is now run T17.

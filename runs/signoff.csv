@@ -10,7 +10,7 @@ cbd_counter,excepted_endpoints,0
 cbd_counter,exceptions,4
 cbd_counter,hold_slack_ns,0.005277
 cbd_counter,period_ns,0.943
-cbd_counter,power_mw,69.5743
+cbd_counter,power_mw,69.1492
 cbd_counter,setup_slack_ns,0.009047
 cbd_counter,synth_cells,6978
 cbd_counter,timed_endpoints,6296
@@ -27,7 +27,7 @@ cbd_counter_eco,excepted_endpoints,0
 cbd_counter_eco,exceptions,4
 cbd_counter_eco,hold_slack_ns,0.005261
 cbd_counter_eco,period_ns,0.943
-cbd_counter_eco,power_mw,69.582
+cbd_counter_eco,power_mw,69.1558
 cbd_counter_eco,setup_slack_ns,0.009699
 cbd_counter_eco,synth_cells,7147
 cbd_counter_eco,timed_endpoints,6316
@@ -43,7 +43,7 @@ cbd_rank,excepted_endpoints,0
 cbd_rank,exceptions,4
 cbd_rank,hold_slack_ns,0.007362
 cbd_rank,period_ns,0.943
-cbd_rank,power_mw,21.7108
+cbd_rank,power_mw,21.6413
 cbd_rank,setup_slack_ns,0.006139
 cbd_rank,synth_cells,41970
 cbd_rank,timed_endpoints,27290
@@ -61,7 +61,7 @@ cbd_top,exceptions,22
 cbd_top,hold_slack_ns,0.0093
 cbd_top,max_delays_ns,27.15
 cbd_top,period_ns,0.943
-cbd_top,power_mw,108.645
+cbd_top,power_mw,105.966
 cbd_top,setup_slack_ns,0.009604
 cbd_top,synth_cells,13432
 cbd_top,timed_endpoints,23788
@@ -81,7 +81,7 @@ cbd_top_eco,exceptions,22
 cbd_top_eco,hold_slack_ns,0.0093
 cbd_top_eco,max_delays_ns,27.15
 cbd_top_eco,period_ns,0.943
-cbd_top_eco,power_mw,108.647
+cbd_top_eco,power_mw,105.967
 cbd_top_eco,setup_slack_ns,0.009604
 cbd_top_eco,synth_cells,13432
 cbd_top_eco,timed_endpoints,23788

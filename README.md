@@ -10,7 +10,7 @@ level `cbd_top` holds four placements of the counter partition `cbd_counter`
 (eight 128x64 two-port register files each) and one rank partition
 `cbd_rank` (four 256x32 SRAMs).
 
-![cbd_top routed, run T16 (release 1.0 at cd33911): the four counters and the rank in blue under the M8/M9 supply mesh](runs/cbd_top_routed.png)
+![cbd_top routed, run T17 at 76015d6 (the same picture as T16, release 1.0): the four counters and the rank in blue under the M8/M9 supply mesh](runs/cbd_top_routed.png)
 
 **Release 1.0 is commit cd33911**: one `make signoff` from a clean checkout
 with an empty `build/` (5 h 34 min, `runs/release.rst`) built every level
@@ -27,6 +27,16 @@ and both revisions and ran every sign-off and own check. The design is
   standard cells against 99,000 to 121,000; nothing is padded), so
   `make signoff` ends with exit status 2; every other own check passes.
 
+Since the release, power and static IR drop are judged at SS (0.63 V),
+where the requirements set every target, and `targets` holds every gap
+between partitions to the 12 um channel limit. Every level was built again
+from an empty `build/` (runs R13, E8, K14, T17 and ET5 at 76015d6,
+`runs/power-at-ss.rst`): the layouts and every figure but power repeat
+release 1.0, the verdicts are the same, the top's own IR check reads
+1.507% on VDD and 1.988% on VSS at 0.63 V against 2%, and `targets`
+now also fails on the 90.99 um band between the counter rows, a listed
+miss.
+
 The top passes setup (+9.6 ps) and hold (+9.3 ps), the port-skew window
 (42.3 ps against 47.15 ps, with late leaves for the `busy_seen`, `s1_valid`,
 `s1_data` and `desc_out_data` registers), flat timing, scan shift, the
@@ -42,8 +52,8 @@ typical-only views is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +9.0 ps (ECO revision +9.7 ps); rank +6.1 ps; top +9.6 ps (ECO revision +9.6 ps) | R12, E7, K13, T16, ET4 (release 1.0) |
-| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +5.3 ps (ECO revision +5.3 ps); rank +7.4 ps; top +9.3 ps (ECO revision +9.3 ps); flat timing of the whole hierarchy +5.3 ps at FF, both revisions | R12, E7, K13, T16, ET4 |
+| Core clock, setup at SS | 943 ps, 30 ps uncertainty, 5% OCV | counter +9.0 ps (ECO revision +9.7 ps); rank +6.1 ps; top +9.6 ps (ECO revision +9.6 ps) | R13, E8, K14, T17, ET5 (as R12, E7, K13, T16, ET4 of release 1.0) |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | counter +5.3 ps (ECO revision +5.3 ps); rank +7.4 ps; top +9.3 ps (ECO revision +9.3 ps); flat timing of the whole hierarchy +5.3 ps at FF, both revisions | R13, E8, K14, T17, ET5 |
 | Scan shift | 100 MHz | setup above +2.1 ns at every partition and +5.3 ns at the top (T16: +5.40 ns); every chain shifts in the gate-level run, both revisions | R12, E7, K13, T16 |
 | Ring clock | 125 MHz, 3.6 ns port budgets | timed in the top's func mode; its port registers within 17.6 ps of their mean | T13 |
 | Port skew (R8) | port registers within 5% of the period (47 ps) | counter 20.2 ps; rank 27.4 ps; top 42.3 ps at SS at `u_command.cmd_data[8]`, 0 of 332 registers outside (25.6 ps at TT, 20.5 ps at FF); T15's 48.8 ps at `u_timer.busy_seen[4]` closed by its late leaf | R12, K13, T16 |
@@ -51,19 +61,19 @@ typical-only views is an estimate.
 | Throughput | one descriptor per cycle | 1.000 | bench workload, R4, K3, T4 |
 | Descriptor latency | at most 5 cycles, fixed | 5 for every descriptor | bench, R4, K3, T4 |
 | Window close | 1,100 + LIST_DEPTH cycles | 1,092 against 1,148 at LIST_DEPTH 48 (worst case) | bench worst_case, targets |
-| Placed instances | about 110,000 | 96,284 standard cells, taps and fill apart: the top 19,045, each counter 8,312, the rank 43,991 (ECO revision 96,360); the eighth pass's clock-tree work removed about 5,000 hold buffers, and nothing is padded (`targets` fails against 99,000 to 121,000, pending) | targets on R12, K13, T16 |
+| Placed instances | about 110,000 | 96,284 standard cells, taps and fill apart: the top 19,045, each counter 8,312, the rank 43,991 (ECO revision 96,360); the eighth pass's clock-tree work removed about 5,000 hold buffers, and nothing is padded (`targets` fails against 99,000 to 121,000, pending) | targets on R13, K14, T17 |
 | Starting utilization | 52% counter, 54% rank | 52.2%, 53.6%; routed, 80.8% and 65.1% with the macros | targets on R7, K9 |
 | Top outline | about 2:1, long in x | 355.05 x 177.93 um (counter 108.00 x 42.39 um, rank 112.86 x 113.13 um) | T16 |
-| Channels between partitions | plain, at most 12 um | 12 um within each row; north counters on the die edge | targets |
+| Channels between partitions | plain, at most 12 um | 12 um within each row; **90.99 um between the rows** (south to north counters, y 43.47 to 134.46 um), a miss: `targets` fails (pending), since a 2:1 outline around partitions this short leaves a band between the rows | targets on T17 |
 | Layers | partitions M1 to M6, top M7, M8/M9 power | as routed; the sign-off routing check holds the top's signals to M7 | R4, K3, T4 |
-| SLVT share | at most 25% per level | 0.8% counter, 1.1% rank, 1.1% top, of cells | targets on R12, K13, T16 |
-| Static IR drop | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73%, rank 0.31%; top 3.50% VDD and 3.26% VSS in the command's model (pending, 'tool:'), 1.25% on VDD and 1.64% on VSS with each partition's current on its vias (`make ir-top`, T16); each rail in all, partition plus top: 0.73% + 1.64% = 2.37% at most, against 3% | R12, K13, T16 |
-| DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the partitions; LVS passes at the top; DRC at the top keeps 353 markers of M4.W.3 on the supply bars of register files inside the counters (pending, 'tool:'; `make nested-pins`: 353 of 353, T16 and ET4) | R12, K13, T16, ET4 |
+| SLVT share | at most 25% per level | 0.8% counter, 1.1% rank, 1.1% top, of cells | targets on R13, K14, T17 |
+| Static IR drop at SS (0.63 V) | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73% (4.60 mV), rank 0.36% (2.28 mV); top 1.507% on VDD and 1.988% on VSS with each partition's current on its vias (`make ir-top`; ECO revision 1.507% and 1.989%), 4.25% on VDD and 3.95% on VSS in the command's model (pending, 'tool:'); each rail in all, partition plus top: 0.73% + 1.988% = 2.72% at most, against 3% | R13, K14, T17, ET5 |
+| DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the partitions; LVS passes at the top; DRC at the top keeps 353 markers of M4.W.3 on the supply bars of register files inside the counters (pending, 'tool:'; `make nested-pins`: 353 of 353, T17 and ET5) | R13, K14, T17, ET5 |
 | Coverage | 90% of lines and branches | 100% and 100% in the counter and the rank; top 99.6% and 99.4% | R7, K9, T13 |
 | Mutants | 26 of 30 and 14 of 20 | counter 30/30 and 20/20 with the counter's own bench (29/30 and 19/20 by the design's own bench alone, which a release counts), rank 30/30 and 20/20, top 29/30 and 18/20 | R7, K9, T13 |
-| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins, the top's Liberty | in release 1.0 (R12, E7, K13, T16, ET4): scan shift and reset pass at every level and for the ACL-drop counter, alone and in the top; flat timing passes in func (setup +6.7 ps at SS, hold +5.3 ps at FF, across the boundaries +115.0 ps and +23.9 ps) and in shift (setup +5,411.1 ps at SS, hold +5.9 ps at FF), and for the ECO revision (+6.7, +5.3, +5,411.1 and +5.9 ps); `targets` misses only the placed count; `ir-top` passes (1.25% VDD, 1.64% VSS); `nested-pins` passes (353 of 353, both revisions); the top's Liberty agrees with the routed top at all 559 port figures within 1.50 ps at SS and 1.44 ps at FF in both revisions; each check fails on its bad inputs | `make signoff` at cd33911 (`runs/release.rst`) |
+| Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins, the top's Liberty | in the rebuild at 76015d6 (R13, E8, K14, T17, ET5), as in release 1.0: scan shift and reset pass at every level and for the ACL-drop counter, alone and in the top; flat timing passes in func (setup +6.7 ps at SS, hold +5.3 ps at FF, across the boundaries +115.0 ps and +23.9 ps) and in shift (setup +5,411.1 ps at SS, hold +5.9 ps at FF), and for the ECO revision (+6.7, +5.3, +5,411.1 and +5.9 ps); `targets` misses the placed count and the 90.99 um channel between the rows; `ir-top` passes at 0.63 V (1.507% VDD, 1.988% VSS; `ir-top-eco` 1.507% and 1.989%); `nested-pins` passes (353 of 353, both revisions); the top's Liberty agrees with the routed top at all 559 port figures within 1.50 ps at SS and 1.44 ps at FF in both revisions; each check fails on its bad inputs | the phases of `make signoff` at 76015d6 (`runs/power-at-ss.rst`) |
 | Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | counter: 34 added, 15 removed, 0 moved, `frozen` and `equiv` pass, signed off; every chain shifts with the new flops (`make gatesim-eco`); top: 0 added or moved, `frozen` passes | E7, ET4 |
-| Sign-off | SIGNOFF PASS at every level | counter PASS; counter ECO revision PASS; rank PASS; top OPEN (IR and DRC, 'tool:' rows only); the top's ECO revision OPEN (the same) | R12, E7, K13, T16, ET4 (release 1.0 at cd33911) |
+| Sign-off | SIGNOFF PASS at every level | counter PASS; counter ECO revision PASS; rank PASS; top OPEN (IR and DRC, 'tool:' rows only); the top's ECO revision OPEN (the same) | R13, E8, K14, T17, ET5 at 76015d6, as release 1.0 at cd33911 |
 
 ## What is closed and what is open
 
@@ -82,14 +92,24 @@ Open, each with its figure in `signoff/pending` or in the run records:
   'tool:' rows below. Release 1.0 (`runs/release.rst`) is the second
   release run; the first, at 169ed09, failed the top's port-skew window by
   1.6 ps at `u_timer.busy_seen[4]`, which the late leaf closed.
+- The channel between the counter rows is 90.99 um wide against the 12 um
+  limit (`targets` fails, pending): the partitions came out far shorter than
+  planned (counters 42.39 um, the rank 113.13 um square), and a 2:1 outline
+  around them leaves a band between the rows, which holds the spine and the
+  through path's first stages and is mostly filler. The specification
+  ("Top outline") weighs the other arrangements; none meets both the 2:1
+  shape and the 12 um channels.
 - The placed count is 96,284 standard cells against the requirements' about
   110,000 (`targets` fails against 99,000 to 121,000): the clock-tree work
   removed about 5,000 hold buffers from the partitions, and nothing is
   padded.
-- The top's static IR drop, which the sign-off command (version 1.6d, runs
-  T6 to T16) still reads at 3.5% with each partition's current at one node;
-  the project's own check reads 1.25% on VDD and 1.64% on VSS with the
-  current on the partitions' feed vias (T16). DRC's 353 M4.W.3 markers lie
+- The top's static IR drop, which the sign-off command (version 1.6d) reads
+  at 4.25% on VDD and 3.95% on VSS at SS (T17) with each partition's
+  current at one node; the project's own check reads 1.507% on VDD and
+  1.988% on VSS at 0.63 V with the current on the partitions' feed vias.
+  The VSS figure passes the top's 2% share by 0.07 mV (0.01 points), a
+  thin margin: a trial floorplan with M7 straps at half the pitch read 1.67%
+  there, but no layout was built with it (`runs/power-at-ss.rst`). DRC's 353 M4.W.3 markers lie
   on pins of the register files nested in the counters, which the top's deck
   does not draw. Both items have 'tool:' rows and an own check, at the top
   and at its ECO revision, and were read again in release 1.0 with the
@@ -163,7 +183,7 @@ beside the rank and its sign-off; (2) the top on the routed partitions'
 views; (3) the sign-off of both tops beside the netlist checks (`gatesim`,
 `gatesim-eco`, `flat-sta`, `targets`, `flat-sta-eco`, `targets-eco`,
 `gatesim-bad`, `flat-bad`); (4) the checks that read the tops' sign-off
-results (`ir-top`, `ir-bad`, `nested-pins`, `nested-pins-eco`,
+results (`ir-top`, `ir-top-eco`, `ir-bad`, `nested-pins`, `nested-pins-eco`,
 `nested-pins-bad`), `make handoff`, `handoff-check-all` and
 `handoff-check-bad`. A failing check does not stop the others, and the run
 ends with an error while anything fails. Sign-off runs record their figures
@@ -179,7 +199,7 @@ release run is recorded in `runs/release.rst`. The steps, one by one:
     make eco-top signoff-cbd_top_eco          # top of the ECO revision, merged and signed off
     make gatesim gatesim-eco                  # scan shift and four-state reset, both revisions
     make flat-sta targets flat-sta-eco targets-eco
-    make ir-top nested-pins nested-pins-eco   # own checks on the tops' sign-off results
+    make ir-top ir-top-eco nested-pins nested-pins-eco   # own checks on the tops' sign-off results
     make handoff handoff-check-all            # hand-off views of every level and revision, the top's Liberty against the routed top
     make skew-cbd_rank                        # clock arrival by gated branch after the tree (SKEW_STAGE=6_final: routed)
 
@@ -217,5 +237,5 @@ input and passes only when it fails (`make gatesim-bad`, `make flat-bad`,
 | `flat-sta-eco`, `targets-eco` | `flat-sta` and `targets` with the ACL-drop counter's netlist, parasitics and database in the four placements |
 | `handoff-check` | the top's Liberty inside a shell in `sta` against the routed top, port by port within 5 ps (`handoff-check-all`: SS and FF, both revisions) |
 | `targets` | the targets that the sign-off command does not measure: placed instances, utilization, channels, SLVT share, latency and throughput |
-| `ir-top` | static IR drop of the top with each partition's current shared among the vias that feed it, where the sign-off command puts it at one node (a 'tool:' item) |
+| `ir-top` | static IR drop of the top at 0.63 V, with its cells' SS power and each partition's current shared among the vias that feed it, where the sign-off command puts it at one node (a 'tool:' item); `ir-top-eco`: the same for the ACL-drop top |
 | `nested-pins` | that every M4.W.3 marker of the top's DRC lies on a supply bar of a register file nested in a counter, whose pins the top's deck does not draw (a 'tool:' item) |
