@@ -259,6 +259,7 @@ include tests/gatesim/rules.mk
 include tests/flat/rules.mk
 include tests/drc/rules.mk
 include tests/ir/rules.mk
+include tests/bench/rules.mk
 include eco/rules.mk
 include flow/handoff.mk
 

@@ -66,6 +66,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
 
+# Small-range table at the command port
+[[extra_bench]]
+top = "cbd_small_range_tb"
+files = ["tb/models/fakeregfile_128x64.v", "tb/models/fakeram7_256x32.v", "model/cbd_model_pkg.sv", "tb/cbd_small_range_tb.sv"]
+inc = ["build/eco/rtl"]
+plusargs = ["+test=small_range"]
+
+# A small-range entry under the next zero count's label passes the main bench.
+# An extra bench does not count at a release, so its make rule runs it here.
+[[fault]]
+patch = "tests/faults/small_range_label.patch"
+command = "make small-range-bench"
+says = "BENCH FAIL"
+
 # Reset inputs
 [[crossing]]
 scheme = "reset"

@@ -56,17 +56,17 @@ expect_failure() {
 step lock signoff lock
 for level in cbd_counter cbd_rank cbd_top; do
     step "function-$level" signoff_step "$out/function-$level.signoff.log" \
-        run "signoff/$level.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
+        run "signoff/$level.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants,faults}" \
         --out "$out/signoff/$level.function"
 done
 
 # The ACL-drop revision's RTL is a patch on a copy
 step eco-rtl make eco-rtl
 step function-cbd_counter_eco signoff_step "$out/function-cbd_counter_eco.signoff.log" \
-    run signoff/cbd_counter_eco.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
+    run signoff/cbd_counter_eco.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants,faults}" \
     --out "$out/signoff/cbd_counter_eco.function"
 step function-cbd_top_eco signoff_step "$out/function-cbd_top_eco.signoff.log" \
-    run signoff/cbd_top_eco.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
+    run signoff/cbd_top_eco.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants,faults}" \
     --out "$out/signoff/cbd_top_eco.function"
 
 # Counter through global placement, with its gate

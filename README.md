@@ -70,7 +70,7 @@ typical-only views is an estimate.
 | Static IR drop at SS (0.63 V) | 3% in all (1% per partition, 2% top), at 2.5 mW a register file and 1.5 mW an SRAM | counter 0.73% (4.60 mV), rank 0.36% (2.28 mV); top 1.507% on VDD and 1.988% on VSS with each partition's current on its vias (`make ir-top`; ECO revision 1.507% and 1.989%), 4.25% on VDD and 3.95% on VSS in the command's model (pending, 'tool:'); each rail in all, partition plus top: 0.73% + 1.988% = 2.72% at most, against 3% | R13, K14, T17, ET5 |
 | DRC, routing, LVS | no violation beyond a stock block's | 0 router violations at every level; DRC and LVS pass in the partitions; LVS passes at the top; DRC at the top keeps 353 markers of M4.W.3 on the supply bars of register files inside the counters (pending, 'tool:'; `make nested-pins`: 353 of 353, T17 and ET5) | R13, K14, T17, ET5 |
 | Coverage | 90% of lines and branches | 100% and 100% in the counter and the rank; top 99.6% and 99.4% | R7, K9, T13 |
-| Mutants | 26 of 30 and 14 of 20 | counter 30/30 and 20/20 with the counter's own bench (29/30 and 19/20 by the design's own bench alone, which a release counts), rank 30/30 and 20/20, top 29/30 and 18/20 | R7, K9, T13 |
+| Mutants | 26 of 30 and 14 of 20 | counter 30/30 and 20/20 with the counter's own bench (29/30 and 19/20 by the design's own bench alone, which a release counts), rank 30/30 and 20/20, top 29/30 and 18/20 (the same with the small-range testbench, which kills none of this draw's survivors) | R7, K9, T13; the top's function run in `runs/small-range-bench.rst` |
 | Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins, the top's Liberty | in the rebuild at 76015d6 (R13, E8, K14, T17, ET5), as in release 1.0: scan shift and reset pass at every level and for the ACL-drop counter, alone and in the top; flat timing passes in func (setup +6.7 ps at SS, hold +5.3 ps at FF, across the boundaries +115.0 ps and +23.9 ps) and in shift (setup +5,411.1 ps at SS, hold +5.9 ps at FF), and for the ECO revision (+6.7, +5.3, +5,411.1 and +5.9 ps); `targets` misses the placed count and the 90.99 um channel between the rows; `ir-top` passes at 0.63 V (1.507% VDD, 1.988% VSS; `ir-top-eco` 1.507% and 1.989%); `nested-pins` passes (353 of 353, both revisions); the top's Liberty agrees with the routed top at all 559 port figures within 1.50 ps at SS and 1.44 ps at FF in both revisions; each check fails on its bad inputs | the phases of `make signoff` at 76015d6 (`runs/power-at-ss.rst`) |
 | Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | counter: 34 added, 15 removed, 0 moved, `frozen` and `equiv` pass, signed off; every chain shifts with the new flops (`make gatesim-eco`); top: 0 added or moved, `frozen` passes | E7, ET4 |
 | Sign-off | SIGNOFF PASS at every level | counter PASS; counter ECO revision PASS; rank PASS; top OPEN (IR and DRC, 'tool:' rows only); the top's ECO revision OPEN (the same) | R13, E8, K14, T17, ET5 at 76015d6, as release 1.0 at cd33911 |
@@ -78,7 +78,7 @@ typical-only views is an estimate.
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents; the RTL of all
-three levels at full size; the reference model, the top's testbench (twelve sign-off runs and two more cases) and a counter's own testbench;
+three levels at full size; the reference model, the top's testbench (twelve sign-off runs and two more cases), a second testbench of the top that walks the small-range table of the host test, and a counter's own testbench;
 constraints for the func and shift modes; the flow from RTL to GDS for every
 level with scan, clock trees, routing, fill and hand-off views, driven by
 make, and rebuilt from an empty `build/` by one `make signoff` (release
@@ -136,6 +136,16 @@ Open, each with its figure in `signoff/pending` or in the run records:
   and 19/20. `late_reset` catches its mutant at one reset offset only, which
   depends on the rank's pipeline timing. The counter's bench repeats the
   clock and error-report blocks of the top's bench.
+- The small-range testbench (`tb/cbd_small_range_tb.sv`, `runs/small-range-bench.rst`)
+  stands beside the main testbench, which is held as released and could not
+  take a new run. The sign-off command counts it in coverage and mutants but
+  not at a release, and its gate-level check runs the main testbench only,
+  so the new testbench has run on RTL alone. The fault that it was written
+  for, a small-range entry under the next zero count's label, passes the
+  main testbench; a `[[fault]]` entry of both tops keeps it caught, at a
+  release too, through `make small-range-bench`. The testbench drives the
+  small range only, with hosts of rank 1, so the large-range product and the
+  boundary at an estimate of 40 rest on the main testbench.
 - The ECO's `[frozen]` table names the fifteen removed buffers by the names
   that R5's build gives them (R6's, R7's and R10's builds gave the same), and
   its script repeats a few lines of the flow's own ECO scripts.
@@ -153,7 +163,7 @@ running the coverage and mutant checks on every landing.
 | Folder | Content |
 |---|---|
 | `rtl/` | Verilog of the three levels and the wrappers for memories, clock gates and synchronizers |
-| `tb/` | Testbenches of the top and of one counter partition, and the behavioural models of the two macros |
+| `tb/` | Testbenches of the top (the main one and the small-range one) and of one counter partition, and the behavioural models of the two macros |
 | `model/` | Reference model that the testbench checks against |
 | `constraints/` | SDC per level and mode (`func`, `shift`) and a flow variant |
 | `flow/` | Tcl flow library and the per-level setup, floorplan and hook scripts |
@@ -161,7 +171,7 @@ running the coverage and mutant checks on every landing.
 | `designs/` | Design descriptions read by the sign-off tool |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Runs table, run records, the sign-off record, layout pictures, and the script that mended run T14's port net names (`runs/tools/`) |
-| `tests/` | The CI script, the gate-level and flat-timing checks, and the inputs that the project writes (`tests/cases/`) |
+| `tests/` | The CI script, the gate-level and flat-timing checks, the small-range testbench's rule, the inputs that the project writes (`tests/cases/`) and its planted faults (`tests/faults/`) |
 
 ## Tools
 
@@ -172,7 +182,7 @@ only its `SIGNOFF PASS` counts as signed off.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage and mutant checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, the patch of the ACL-drop revision and the function runs of its counter and top, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took about 20 minutes beside a layout run and ended `15 passed, 0 failed` at commits d962b10, fd65869 and b5f8915. The layout and the full sign-off are not in CI; they took about four and a half hours in the last pass.
+The test command is `make ci`, which `.ci/run` calls. It runs the lock, design, bench, coverage, mutant and fault checks of every level, the counter partition through global placement with its placement gate, the synthesis of the rank and of the top on the placed partitions' abstracts, the early sign-off run of every level, the patch of the ACL-drop revision and the function runs of its counter and top, and the floorplan and scan check, which must also fail on the bad input in `tests/cases/`. On a clean checkout with an empty home it took about 20 minutes beside a layout run and ended `15 passed, 0 failed` at commits d962b10, fd65869 and b5f8915. The layout and the full sign-off are not in CI; they took about four and a half hours in the last pass.
 
 Each level is built stage by stage under `build/<level>/`. `make signoff`
 chains everything from a clean checkout: every level and revision to GDS,
@@ -198,6 +208,7 @@ release run is recorded in `runs/release.rst`. The steps, one by one:
     make signoff-cbd_top                      # full sign-off of the top
     make eco-top signoff-cbd_top_eco          # top of the ECO revision, merged and signed off
     make gatesim gatesim-eco                  # scan shift and four-state reset, both revisions
+    make small-range-bench                    # the top's small-range testbench on its RTL
     make flat-sta targets flat-sta-eco targets-eco
     make ir-top ir-top-eco nested-pins nested-pins-eco   # own checks on the tops' sign-off results
     make handoff handoff-check-all            # hand-off views of every level and revision, the top's Liberty against the routed top
