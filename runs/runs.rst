@@ -638,6 +638,51 @@ the working tree ahead of the commit named, with the settings that
      - 0, 353 M4.W.3 markers
      - 4.25% VDD at SS
      - 19,045 (0 added or moved)
+   * - R14
+     - cc17d99 (every level built again, with the small-range testbench)
+     - ``cbd_counter``
+     - PASS (repeats R13)
+     - +9.0 / +2,273
+     - +5.3
+     - 0, 0
+     - 0.73% at SS
+     - 8,312
+   * - E9
+     - cc17d99 (ECO on R14)
+     - ``cbd_counter_eco``
+     - PASS (repeats E8)
+     - +9.7 / +2,274
+     - +5.3
+     - 0, 0
+     - 0.73% at SS
+     - 34 added, 15 removed
+   * - K15
+     - cc17d99
+     - ``cbd_rank``
+     - PASS (repeats K14)
+     - +6.1 / +2,182
+     - +7.4
+     - 0, 0
+     - 0.36% at SS
+     - 43,991
+   * - T18
+     - cc17d99 (on R14's and K15's views)
+     - ``cbd_top``
+     - OPEN, 27 passed (IR and DRC 'tool:' only; the planted fault caught)
+     - +9.6 / +5,398
+     - +9.3
+     - 0, 353 M4.W.3 markers
+     - 4.25% VDD at SS
+     - 19,045
+   * - ET6
+     - cc17d99 (T18 with the ECO counters)
+     - ``cbd_top_eco``
+     - OPEN, 28 passed (IR and DRC 'tool:' only; the planted fault caught)
+     - +9.6 / +5,398
+     - +9.3
+     - 0, 353 M4.W.3 markers
+     - 4.25% VDD at SS
+     - 19,045 (0 added or moved)
 
 Records
 -------
@@ -691,3 +736,6 @@ Records
   grids for the top's VSS drop on a floorplan, and the channel between the
   counter rows that ``targets`` now holds to 12 um; ``cbd_top_routed.png``
   is now run T17.
+* ``small-range-bench.rst``: the top's small-range testbench, the planted
+  label fault that the main testbench misses, and every level built again
+  with them (R14, E9, K15, T18, ET6), figure for figure as R13 to ET5.

@@ -107,3 +107,33 @@ bucket with traffic has a zero count of 15 or less. Thresholds stop at 45,
 deferral falls inside the run. An error shared by the reference model's
 table would go unseen. The gate-level check of the sign-off command runs
 only the main testbench, so the new testbench has run on RTL alone.
+
+Every level built again
+-----------------------
+
+The build folder of the machine was empty, so every level was built again
+from a clean checkout in the phases of ``make signoff`` (runs R14, E9, K15,
+T18 and ET6), with the top started once both partitions' views were
+written. The layout runs were on 4e5d500, and the checkout was moved to
+cc17d99 (this testbench) before any top's sign-off began; that commit
+changes no file that the layout reads. Phase 1 started at 08:32 UTC, the
+top's build ran from 10:55 to 12:19, phase 3 ended at 12:50 and phase 4 at
+12:59.
+
+Every figure of ``runs/signoff.csv`` came out equal, and the three routed
+pictures are byte for byte those of R13, K14 and T17. The counter, its ECO
+revision and the rank pass. Both tops are open on their two 'tool:' rows
+alone, which read as in T17 (VDD 4.25% and VSS 3.95% at SS, and the 353
+M4.W.3 markers), and their sign-off runs now judge the planted fault:
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 104 s
+   SIGNOFF OPEN cbd_top (not signed off): 27 passed; open: ir, drc; not applicable: lock, frozen, antenna, rebuilt, record
+   SIGNOFF OPEN cbd_top_eco (not signed off): 28 passed; open: ir, drc; not applicable: lock, antenna, rebuilt, record
+
+The lock check had no locked files beside the build's checkout, so it was
+not applicable there. ``make ir-top`` read VDD 1.507% and VSS 1.988%
+(``ir-top-eco`` 1.507% and 1.989%), ``nested-pins`` 353 of 353, and every
+own check gave the result of T17, ``targets`` with its three misses (the
+placed count, 96,284, and the two 90.99 um gaps between the rows).
