@@ -80,6 +80,13 @@ patch = "tests/faults/small_range_label.patch"
 command = "make small-range-bench"
 says = "BENCH FAIL"
 
+# A bucket that saw no descriptor passes a host threshold of 1 when the entry of
+# zero count 16 estimates 1 host; the main bench never ranks that case.
+[[fault]]
+patch = "tests/faults/small_range_empty.patch"
+command = "make small-range-bench"
+says = "BENCH FAIL"
+
 # Reset inputs
 [[crossing]]
 scheme = "reset"

@@ -23,6 +23,10 @@ module cbd_small_range_tb;
   // many that pass, so the list holds all its candidates
   localparam int CARRIED_PASSING = 10;
 
+  // The two windows at a zero excess threshold carry these prefixes alone, so
+  // that the list has room for buckets without traffic
+  localparam int EMPTY_WINDOW_CARRIED = 5;
+
   // The threshold write lands while the previous window is still swept and
   // ranked, and the traffic comes after that window's commands, so every tag
   // is taken from a settled table.
@@ -204,13 +208,18 @@ module cbd_small_range_tb;
     bytes_of[i] = (excess_rank[i] + 1) * 32768 + 16384;
   endfunction
 
-  // Thresholds: every table value and the value one above it, then zero
+  // Thresholds: every table value and the value one above it, then zero, all
+  // at the excess threshold of 1000. Then host thresholds 1 and 0 at an excess
+  // threshold of 0, where every bucket without traffic in the window passes the
+  // excess test with zero count 16 and SMALL[16] = 0.
   int unsigned thresholds [$];
+  int unsigned excess_thresholds [$];
   int          last_window = 0;
 
   function automatic void choose_thresholds();
     bit wanted;
     thresholds.delete();
+    excess_thresholds.delete();
     for (int t = 1; t <= small_range(1) + 1; t++) begin
       wanted = 1'b0;
       for (int i = 0; i < PREFIXES; i++) begin
@@ -218,9 +227,15 @@ module cbd_small_range_tb;
       end
       if (wanted) begin
         thresholds.push_back(t);
+        excess_thresholds.push_back(EXCESS_THRESHOLD);
       end
     end
     thresholds.push_back(0);
+    excess_thresholds.push_back(EXCESS_THRESHOLD);
+    thresholds.push_back(1);
+    excess_thresholds.push_back(0);
+    thresholds.push_back(0);
+    excess_thresholds.push_back(0);
     last_window = thresholds.size() + 1;
   endfunction
 
@@ -229,18 +244,36 @@ module cbd_small_range_tb;
     return (window >= 2) ? thresholds[window - 2] : thresholds[0];
   endfunction
 
+  function automatic int unsigned excess_threshold_of(int window);
+    return (window >= 2) ? excess_thresholds[window - 2] : excess_thresholds[0];
+  endfunction
+
+  // A bucket without traffic in the window has excess 0 and zero count 16, so it
+  // is a candidate only when both thresholds are 0
+  function automatic bit empties_pass(int window);
+    return excess_threshold_of(window) == 0 && threshold_of(window) == 0;
+  endfunction
+
   function automatic bit passes(int i, int unsigned threshold);
     return host_test(sum_of[i], zeros_of[i], threshold[15:0]);
   endfunction
 
-  // The zero threshold window carries all fifteen instead, so that the full
-  // list keeps the twelve of largest excess and drops the rest
+  // The zero threshold window at the excess threshold of 1000 carries all
+  // fifteen instead, so that the full list keeps the twelve of largest excess
+  // and drops the rest. The windows at a zero excess threshold carry a few,
+  // with zero counts 1, 4, 7, 10 and 13.
   function automatic bit [PREFIXES-1:0] carried_in(int window);
     bit [PREFIXES-1:0] carried;
     int unsigned       threshold;
     int                passing;
     carried = '0;
     if (window < 2) begin
+      return carried;
+    end
+    if (excess_threshold_of(window) == 0) begin
+      for (int k = 0; k < EMPTY_WINDOW_CARRIED; k++) begin
+        carried[3 * k] = 1'b1;
+      end
       return carried;
     end
     threshold = threshold_of(window);
@@ -343,7 +376,9 @@ module cbd_small_range_tb;
     if (g == 0) begin
       return "clears after the core reset";
     end
-    return (g == 1) ? "window 1, the first sweep" : $sformatf("window %0d, host threshold %0d", g, threshold_of(g));
+    return (g == 1) ? "window 1, the first sweep" :
+                      $sformatf("window %0d, host threshold %0d, excess threshold %0d", g, threshold_of(g),
+                                excess_threshold_of(g));
   endfunction
 
   function automatic longint group_deadline(int g);
@@ -387,6 +422,12 @@ module cbd_small_range_tb;
     fail(text);
   endfunction
 
+  // Install of a bucket that saw no descriptor in the window: key 0 at the
+  // counted prefix length, excess 0
+  function automatic bit empty_install(bit [63:0] c);
+    return c[63] && c[50:19] == 32'h0 && c[56:51] == PREFIX_LENGTH && c[16:0] == 17'h0;
+  endfunction
+
   function automatic void check_group(int g, longint last);
     string             where;
     int                order [$];
@@ -395,6 +436,7 @@ module cbd_small_range_tb;
     bit [63:0]         c;
     int                i;
     int                installs;
+    int                empties;
     int                threshold;
     where = group_name(g);
     threshold = threshold_of(g);
@@ -417,6 +459,7 @@ module cbd_small_range_tb;
       end
     end
     installs = 0;
+    empties = 0;
     foreach (group_commands[s]) begin
       c = group_commands[s];
       if (c[62:57] != s) begin
@@ -435,6 +478,15 @@ module cbd_small_range_tb;
         return;
       end
       installs++;
+      if (g > 1 && empty_install(c)) begin
+        if (!empties_pass(g)) begin
+          group_fail($sformatf("%s: a bucket without traffic in this window is installed, %s", where,
+                               command_text(c)));
+          return;
+        end
+        empties++;
+        continue;
+      end
       i = prefix_index(c[50:19]);
       if (i < 0 || c[56:51] != PREFIX_LENGTH) begin
         group_fail($sformatf("%s: install of a prefix that was never sent, %s", where, command_text(c)));
@@ -469,9 +521,29 @@ module cbd_small_range_tb;
       end
     end
 
-    // Descending excess, four placements of one prefix in a row
+    // Buckets without traffic fill the list when both thresholds are 0
+    if (empties_pass(g) && installs != LIST_DEPTH) begin
+      group_fail($sformatf("%s: %0d installs, but every bucket without traffic is a candidate", where, installs));
+      return;
+    end
+
+    // Descending excess, four placements of one prefix in a row, then the
+    // buckets without traffic at excess 0
     for (int s = 0; s < installs; s++) begin
       c = group_commands[s];
+      if (s >= order.size() * PLACEMENTS) begin
+        if (!empty_install(c)) begin
+          group_fail($sformatf("%s: slot %0d holds %s, expected a bucket without traffic", where, s,
+                               command_text(c)));
+          return;
+        end
+        continue;
+      end
+      if (empty_install(c)) begin
+        group_fail($sformatf("%s: slot %0d holds a bucket without traffic, expected %s by descending excess", where,
+                             s, prefix_text(order[s / PLACEMENTS])));
+        return;
+      end
       i = prefix_index(c[50:19]);
       if (i != order[s / PLACEMENTS]) begin
         group_fail($sformatf("%s: slot %0d holds %s, expected %s by descending excess", where, s, prefix_text(i),
@@ -487,7 +559,12 @@ module cbd_small_range_tb;
     if (finished) begin
       return;
     end
-    $display("%s: %0d installs, zero counts%s", where, installs, zero_counts_text(order));
+    if (empties > 0) begin
+      $display("%s: %0d installs, zero counts%s, then %0d buckets without traffic", where, installs,
+               zero_counts_text(order), empties);
+    end else begin
+      $display("%s: %0d installs, zero counts%s", where, installs, zero_counts_text(order));
+    end
   endfunction
 
   // Through path, indexed by the absolute edge
@@ -681,7 +758,7 @@ module cbd_small_range_tb;
       plan_window(w);
     end
     watchdog_edges = 20000 + window_end(last_window) + CLOSE_LIMIT;
-    $display("test %s: %0d host thresholds, windows 2 to %0d", test_name, thresholds.size(), last_window);
+    $display("test %s: windows 2 to %0d, the last two at an excess threshold of 0", test_name, last_window);
     if (test_name != "small_range") begin
       fail($sformatf("unknown test %s", test_name));
     end
@@ -693,7 +770,7 @@ module cbd_small_range_tb;
     ring_watch = 1'b1;
     ring_write(ADDR_WINDOW_LENGTH, WINDOW);
     ring_write(ADDR_PREFIX_LENGTH, PREFIX_LENGTHS);
-    ring_write(ADDR_EXCESS_THRESHOLD, EXCESS_THRESHOLD);
+    ring_write(ADDR_EXCESS_THRESHOLD, excess_threshold_of(2));
     ring_write(ADDR_EWMA_SHIFT, EWMA_SHIFT);
     ring_write(ADDR_HOST_THRESHOLD, threshold_of(2));
     repeat (4) @(negedge ring_clk);
@@ -703,6 +780,9 @@ module cbd_small_range_tb;
     for (int w = 2; w < last_window; w++) begin
       wait_edge(FIRST_WINDOW + (w - 1) * WINDOW + WRITE_OFFSET);
       ring_write(ADDR_HOST_THRESHOLD, threshold_of(w + 1));
+      if (excess_threshold_of(w + 1) != excess_threshold_of(w)) begin
+        ring_write(ADDR_EXCESS_THRESHOLD, excess_threshold_of(w + 1));
+      end
       if (edge_now() > window_end(w) - 1000) begin
         fail($sformatf("bench: threshold write of window %0d ended at edge %0d", w + 1, edge_now()));
       end

@@ -131,7 +131,8 @@ Open, each with its figure in `signoff/pending` or in the run records:
   test_mode (top 18), which needs `scan_en` at the top and would stop the
   gate-level run, the sweep's skid valid (top 107), which the top's ports
   cannot reach and the counter's own bench catches, and the ring
-  configuration's re-arm (top 92), which is equivalent. The counter's own
+  configuration's re-arm (top 92), which is equivalent (the last two checked
+  by probe and by reading the RTL in `runs/small-range-bench.rst`). The counter's own
   bench counts only while working, so a release reads the counter at 29/30
   and 19/20. `late_reset` catches its mutant at one reset offset only, which
   depends on the rank's pipeline timing. The counter's bench repeats the
@@ -140,12 +141,14 @@ Open, each with its figure in `signoff/pending` or in the run records:
   stands beside the main testbench, which is held as released and could not
   take a new run. The sign-off command counts it in coverage and mutants but
   not at a release, and its gate-level check runs the main testbench only,
-  so the new testbench has run on RTL alone. The fault that it was written
-  for, a small-range entry under the next zero count's label, passes the
-  main testbench; a `[[fault]]` entry of both tops keeps it caught, at a
-  release too, through `make small-range-bench`. The testbench drives the
-  small range only, with hosts of rank 1, so the large-range product and the
-  boundary at an estimate of 40 rest on the main testbench.
+  so the new testbench has run on RTL alone. The two faults that it was
+  written for, a small-range entry under the next zero count's label and an
+  estimate of 1 for zero count 16 (a bucket without traffic), pass the main
+  testbench; `[[fault]]` entries of both tops keep them caught, at a release
+  too, through `make small-range-bench`. The testbench drives the small
+  range only, with hosts of rank 1, and zero count 16 only at host
+  thresholds 0 and 1, so the large-range product and the boundary at an
+  estimate of 40 rest on the main testbench.
 - The ECO's `[frozen]` table names the fifteen removed buffers by the names
   that R5's build gives them (R6's, R7's and R10's builds gave the same), and
   its script repeats a few lines of the flow's own ECO scripts.
