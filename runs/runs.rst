@@ -683,6 +683,24 @@ the working tree ahead of the commit named, with the settings that
      - 0, 353 M4.W.3 markers
      - 4.25% VDD at SS
      - 19,045 (0 added or moved)
+   * - T19
+     - ac460ff (sign-off only, on T18's layout)
+     - ``cbd_top``
+     - OPEN, 27 passed (IR and DRC 'tool:' only; both planted faults caught)
+     - +9.6 / +5,398
+     - +9.3
+     - 0, 353 M4.W.3 markers
+     - 4.25% VDD at SS
+     - 19,045
+   * - ET7
+     - ac460ff (sign-off only, on ET6's layout)
+     - ``cbd_top_eco``
+     - OPEN, 28 passed (IR and DRC 'tool:' only; both planted faults caught)
+     - +9.6 / +5,398
+     - +9.3
+     - 0, 353 M4.W.3 markers
+     - 4.25% VDD at SS
+     - 19,045 (0 added or moved)
 
 Records
 -------
@@ -736,6 +754,8 @@ Records
   grids for the top's VSS drop on a floorplan, and the channel between the
   counter rows that ``targets`` now holds to 12 um; ``cbd_top_routed.png``
   is now run T17.
-* ``small-range-bench.rst``: the top's small-range testbench, the planted
-  label fault that the main testbench misses, and every level built again
-  with them (R14, E9, K15, T18, ET6), figure for figure as R13 to ET5.
+* ``small-range-bench.rst``: the top's small-range testbench, the two
+  planted faults that the main testbench misses (the label fault and the
+  empty-bucket fault), the check of the records' claims that the ports
+  cannot show a case, every level built again (R14, E9, K15, T18, ET6),
+  figure for figure as R13 to ET5, and both tops judged again (T19, ET7).

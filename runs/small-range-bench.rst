@@ -257,3 +257,26 @@ not applicable there. ``make ir-top`` read VDD 1.507% and VSS 1.988%
 (``ir-top-eco`` 1.507% and 1.989%), ``nested-pins`` 353 of 353, and every
 own check gave the result of T17, ``targets`` with its three misses (the
 placed count, 96,284, and the two 90.99 um gaps between the rows).
+
+The tops judged again
+---------------------
+
+After commit ac460ff (windows 29 and 30 and the empty-bucket fault), the
+checkout of that build was moved to it and both tops' full sign-off ran
+again on T18's and ET6's layouts, with no layout step (runs T19 and ET7,
+``signoff run signoff/cbd_top.toml --out build/signoff/cbd_top --record -j
+6`` and the same for ``cbd_top_eco.toml``, side by side, 14:42 to 15:17
+UTC). ac460ff changes no file that the layout reads. Every figure of the
+two reports equals T18's and ET6's, but the simulation time, and each top
+now judges both planted faults:
+
+.. code-block:: text
+
+   PASS  faults       2 of 2 items passed, 124 s
+   SIGNOFF OPEN cbd_top (not signed off): 27 passed; open: ir, drc; not applicable: lock, frozen, antenna, rebuilt, record
+   SIGNOFF OPEN cbd_top_eco (not signed off): 28 passed; open: ir, drc; not applicable: lock, antenna, rebuilt, record
+
+The two 'tool:' rows read as before (VDD 4.25% and VSS 3.95% at SS, 353
+M4.W.3 markers). The own checks that read the tops' results (``ir-top``,
+``nested-pins`` and the rest of phase 4) were not run again, since their
+inputs did not change.

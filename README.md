@@ -73,7 +73,7 @@ typical-only views is an estimate.
 | Mutants | 26 of 30 and 14 of 20 | counter 30/30 and 20/20 with the counter's own bench (29/30 and 19/20 by the design's own bench alone, which a release counts), rank 30/30 and 20/20, top 29/30 and 18/20 (the same with the small-range testbench, which kills none of this draw's survivors) | R7, K9, T13; the top's function run in `runs/small-range-bench.rst` |
 | Own checks | scan shift, four-state reset, flat timing, targets, top IR, nested pins, the top's Liberty | in the rebuild at 76015d6 (R13, E8, K14, T17, ET5), as in release 1.0: scan shift and reset pass at every level and for the ACL-drop counter, alone and in the top; flat timing passes in func (setup +6.7 ps at SS, hold +5.3 ps at FF, across the boundaries +115.0 ps and +23.9 ps) and in shift (setup +5,411.1 ps at SS, hold +5.9 ps at FF), and for the ECO revision (+6.7, +5.3, +5,411.1 and +5.9 ps); `targets` misses the placed count and the 90.99 um channel between the rows; `ir-top` passes at 0.63 V (1.507% VDD, 1.988% VSS; `ir-top-eco` 1.507% and 1.989%); `nested-pins` passes (353 of 353, both revisions); the top's Liberty agrees with the routed top at all 559 port figures within 1.50 ps at SS and 1.44 ps at FF in both revisions; each check fails on its bad inputs | the phases of `make signoff` at 76015d6 (`runs/power-at-ss.rst`) |
 | Functional ECO | ACL drop in the counter, at most 150 instances added or moved, frozen macros, grid, tree and pins | counter: 34 added, 15 removed, 0 moved, `frozen` and `equiv` pass, signed off; every chain shifts with the new flops (`make gatesim-eco`); top: 0 added or moved, `frozen` passes | E7, ET4 |
-| Sign-off | SIGNOFF PASS at every level | counter PASS; counter ECO revision PASS; rank PASS; top OPEN (IR and DRC, 'tool:' rows only); the top's ECO revision OPEN (the same) | R13, E8, K14, T17, ET5 at 76015d6, as release 1.0 at cd33911; again figure for figure in R14, E9, K15, T18, ET6 at cc17d99, whose tops also catch the planted small-range fault |
+| Sign-off | SIGNOFF PASS at every level | counter PASS; counter ECO revision PASS; rank PASS; top OPEN (IR and DRC, 'tool:' rows only); the top's ECO revision OPEN (the same) | R13, E8, K14, T17, ET5 at 76015d6, as release 1.0 at cd33911; again figure for figure in R14, E9, K15, T18, ET6 at cc17d99; the tops judged again in T19 and ET7 at ac460ff, which also catch both planted small-range faults |
 
 ## What is closed and what is open
 
