@@ -144,7 +144,7 @@ copies of the project:
      - fails: window 6, threshold 5, zero count 2 not installed
      - not run
 
-With the empty-bucket fault, windows 29's slots 20 to 47 carry installs of
+With the empty-bucket fault, window 29's slots 20 to 47 carry installs of
 buckets without traffic where clears are due. They are 0.0.0.0/16 here,
 each at the length its placement counted at, so they match no destination
 of the testbench's traffic and the tags stay right; at a shorter counted
@@ -156,9 +156,10 @@ Claims that the ports cannot show a case
 The run records, the README, the documents and the sign-off
 configurations were searched (for "cannot", "can't", "not reach",
 "unreachable", "no input" and "equivalent") for claims that a case can't be
-shown at the top's ports. Each one found was checked as the zero-threshold
-claim was, by looking for an input that shows it. The probes below were
-added to scratch copies of the RTL only, and landed nowhere.
+shown at the top's ports. Each one found was checked by reading the RTL
+and, where a simulation can look for an input that shows the case, by a
+probe. The probes were added to scratch copies of the RTL only, and landed
+nowhere.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +172,8 @@ added to scratch copies of the RTL only, and landed nowhere.
      - Wrong: buckets without traffic tell them apart at an excess
        threshold of 0. Windows 29 and 30 now do.
    * - Mutant 107 of the top, the sweep's skid valid, is not reachable from
-       the top's ports (``seventh-pass.rst``, README)
+       the top's ports (the seventh pass's record, "The counter alone"; the
+       README's open list)
      - Holds. The mutant differs from the design only in a cycle where a
        counter's sweep output waits (``sweep_valid`` high, ``sweep_ready``
        low) with its skid register and three-slot buffer empty. A probe
@@ -189,7 +191,8 @@ added to scratch copies of the RTL only, and landed nowhere.
        and no input at the ports makes the condition. The counter's own
        testbench, with random back-pressure, catches the mutant.
    * - The top cannot raise ``cfg_valid`` in the cycle that the working copy
-       changes (``seventh-pass.rst``, the counter's sign-off configuration)
+       changes (the seventh pass's record, "The counter alone"; the
+       counter's sign-off configurations)
      - Holds. In ``cbd_top_timer.v``, ``cfg_valid`` rises through
        ``window_start``, one edge after the initial load sets ``loaded``; a
        window-end load needs ``cfg_valid`` high already, and a core reset
@@ -197,7 +200,8 @@ added to scratch copies of the RTL only, and landed nowhere.
        working-copy loads over the same thirteen runs, none in the edge that
        raises ``cfg_valid``.
    * - Mutant 92 of the top, the ring configuration's re-arm, is equivalent
-       (``seventh-pass.rst``, README)
+       (the seventh pass's record, "The counter alone"; the README's open
+       list)
      - Holds, by reading ``cbd_ring_config.v``; nothing was run. The mutated
        assignment acts only with ``snapshot_start``, which raises
        ``transfer_acknowledge`` in the same edge, and ``snapshot_start``
@@ -207,6 +211,16 @@ added to scratch copies of the RTL only, and landed nowhere.
        versions differ in ``request_armed`` only while the acknowledge is
        high, when ``snapshot_start`` is low in both, and
        ``snapshot_start`` is its only reader.
+   * - Software cannot tell the two revisions apart through the ring
+       (Poitiers-CBD integration notes, "Revisions")
+     - Holds for the registers' contents, by reading; nothing was run. The
+       ring node and the configuration and status registers are in the top,
+       whose netlist is the same in both revisions, ``ID`` reads 0x43424401
+       in both, and no register names the revision. ``STATUS`` and
+       ``WINDOW_COUNT`` report behaviour (deferral, windows ended), and the
+       revisions behave differently for descriptors with bit 7 of the class
+       byte set, at the command port first. Whether such traffic can make
+       those two registers differ was not checked.
 
 Mutant 18 (the macro hold-off under ``test_mode``) is no such claim: it
 needs ``scan_en``, a port of the top, high during traffic, as the README's
